@@ -1,0 +1,159 @@
+.. ------------------------------------------------------------------
+.. verification.rst
+.. Testbench, reference model and test cases
+.. ------------------------------------------------------------------
+
+=====================================
+TFM Verification Plan
+=====================================
+
+1. Method
+=========
+
+The reference model (``model/tfm_model.py``) implements the
+specification at the level of bursts, symbols and passes. The case
+generator (``model/cases.py``) writes each test case as two files in
+``tests/cases``: a command file that the testbench executes, and the
+expected masks that the model computes from the same commands. Both files
+are generated and must not be edited by hand.
+
+The testbench (``tb/tfm_tb.sv``) executes the commands against the RTL or
+a netlist, checks every mask that it receives against the expected masks,
+checks the port rules of the interface datasheet in every cycle, and
+prints ``BENCH PASS`` at the end of a run in which nothing failed.
+
+2. Stimulus
+===========
+
+2.1 Scene values
+----------------
+
+The bins of a burst are drawn from a scene of 240 values of 16 bits, one
+for each minislot, with an amplitude ``a`` in bits 7:0 and a peak
+amplitude ``p`` in bits 15:8. Bin ``k`` (0 to 7) of minislot ``m`` is the
+subcarrier ``8m + k`` and is set as below, with ``b = max(a, p)``.
+
+============= ================ ================
+Bin           I                Q
+============= ================ ================
+k = 3         64 * b           -32 * b
+other odd k   64 * a           -32 * a
+even k        64 * a           32 * a
+============= ================ ================
+
+2.2 Command file
+----------------
+
+A command file ``tests/cases/NAME.cmd`` holds 64-bit words in hex, one a
+line, for ``$readmemh``. A command is one word, with its opcode in bits
+63:56, and some commands are followed by data words. The commands are
+executed in order. The opcodes are listed below.
+
+====== ============ ===================================================================
+Opcode Name         Fields and action
+====== ============ ===================================================================
+0x01   BURST        [50:48] channel, [43:40] variant, [39:36] channel after a change,
+                    [31:16] beat J, [15:0] idle cycles before the first beat. Followed by
+                    60 words, word w holding the scene values of minislots 4w to 4w+3
+                    (minislot 4w+i in bits 16i+15:16i). Variants: 0 normal, 1 early
+                    ``bin_last`` on beat J, 2 long burst of J extra beats (copies of beat
+                    959) with ``bin_last`` on the last, 3 ``bin_channel`` changed on beats
+                    J to 959, 4 core reset asserted after beat J (see CORE_RESET for the
+                    length, in the next word), after which the remaining beats are sent.
+0x02   WRITE        [43:32] address, [31:0] data. Performs a register write and waits
+                    for its completion.
+0x03   READ         [43:32] address, [31:0] expected data. Performs a read and fails
+                    on a mismatch.
+0x04   IDLE         [31:0] core_clk cycles without bin beats.
+0x05   CORE_RESET   [31:0] low time of ``core_rst_n`` in core_clk cycles. Between
+                    bursts. The following IDLE cycles are part of the case.
+0x06   REG_RESET    [31:0] low time of ``reg_rst_n`` in reg_clk cycles.
+0x07   READY        [7:0] percentage of cycles with ``mask_ready`` high (100 always),
+                    [31:16] length of each low stretch in cycles (0 for random).
+0x08   DRAIN        [31:0] limit in cycles. Waits until no mask beat has been seen for
+                    20,000 cycles, and fails when the limit passes first.
+0x09   EXPECT       [2:0] channel, [31:16] least number of masks. Fails when fewer
+                    masks of the channel have been received and checked.
+0x0A   PACE         [31:0] core_clk cycles from the first beat of one burst to the first
+                    beat of the next, for the following bursts (0 for back to back).
+0x0F   END          Ends the run.
+====== ============ ===================================================================
+
+A BURST of variant 4 is followed by one word with the reset's low time in
+its bits 31:0, ahead of the 60 scene words.
+
+2.3 Expected masks
+------------------
+
+The file ``tests/cases/NAME.exp`` holds groups of 16 words. The first word
+of a group is a key with 0xE5 in bits 63:56, the channel in bits 50:48,
+the enable segment in bits 47:32, the sequence number ``n`` in bits 27:16
+and the number of new rows ``u`` in bits 6:0. The next 15 words are the
+mask beats 0 to 14, as on ``mask_data``. The file ends with a word of
+0xFF in bits 63:56.
+
+The enable segment of a channel starts at 0 and grows by one at every
+WRITE to ``ENABLE`` that turns the channel's bit from 0 to 1 (the bit reads
+0 after a core reset). The testbench derives ``u`` of a received mask as
+``min(n - n_previous, 64)``, where ``n_previous`` is the sequence number of
+the previous mask of the channel in the same segment, or 0. The model
+writes every key that the pass timing can give.
+
+3. Checks in Every Cycle
+========================
+
+The port checks below run through every run.
+
+============================== ===================================================
+Check                          Rule
+============================== ===================================================
+Reset blocking                 ``bin_ready`` and ``mask_valid`` low while the core
+                               is in reset, from the third rising edge of
+                               ``core_clk`` after ``core_rst_n`` falls
+Mask hold                      A beat is held unchanged while ``mask_ready`` is low
+Mask idle                      ``mask_data``, ``mask_channel`` and ``mask_last``
+                               are 0 while ``mask_valid`` is low
+Mask order                     Beats of a mask arrive as 0 to 14, one mask at a
+                               time, ``mask_last`` on beat 14, except a mask that
+                               a core reset cuts
+Register handshake             ``reg_ack`` rises only while ``reg_req`` is high and
+                               falls only after it falls, ``reg_rdata`` is 0 while
+                               ``reg_ack`` is low and after a write
+Shell reset                    ``reg_ack`` low while the shell is in reset
+Scan out                       ``scan_out`` is 0 while ``test_mode`` is 0
+Watchdog                       A run that exceeds its cycle limit fails
+============================== ===================================================
+
+4. Runs
+=======
+
+The runs of the testbench are listed below, each with its command file.
+
+=================== =========================================================
+Run                 Content
+=================== =========================================================
+``workload``        All 8 channels at the shortest cyclic prefix, with
+                    impulse, burst and ingress scenes. Prints
+                    ``refresh_cycles`` and ``refresh_symbols``. Gives the
+                    activity for power.
+``registers``       Every register, reset values, read and write masks,
+                    reserved range 0x800 to 0x8FF and unmapped addresses,
+                    counter clear, W1C, identification register
+``resets``          Each reset alone in mid-traffic, the first access after
+                    each reset, minimum-length resets alone and together from
+                    a random start state, and a reset in each cycle of a
+                    register transfer
+``backpressure``    Long and random ``mask_ready`` low stretches, idle gaps
+                    on the bin link, overrun counting
+``framing``         Early end, long burst, channel change, disabled channel
+``overflow``        More than 63 regions in a pass, overflow map painting,
+                    a cell touching an overflow region and a real region
+``enable``          A channel disabled and enabled again in mid-traffic
+``commit_race``     A channel's due time swept across each clock of its own
+                    commit
+``readout``         A pass with many regions followed by one with few on the
+                    same engine
+``stripes``         An impulse row over a persistent stripe, a full-width
+                    impulse row, and an old region that must not be painted
+                    again
+=================== =========================================================
