@@ -52,7 +52,9 @@ executed in order. The opcodes are listed below.
 ====== ============ ===================================================================
 Opcode Name         Fields and action
 ====== ============ ===================================================================
-0x01   BURST        [50:48] channel, [43:40] variant, [39:36] channel after a change,
+0x01   BURST        [53] discarded after a reset, [52] committed, as the model
+                    decides (the testbench uses them for timing figures only),
+                    [50:48] channel, [43:40] variant, [39:36] channel after a change,
                     [31:16] beat J, [15:0] idle cycles before the first beat. Followed by
                     60 words, word w holding the scene values of minislots 4w to 4w+3
                     (minislot 4w+i in bits 16i+15:16i). Variants: 0 normal, 1 early
@@ -76,6 +78,12 @@ Opcode Name         Fields and action
                     masks of the channel have been received and checked.
 0x0A   PACE         [31:0] core_clk cycles from the first beat of one burst to the first
                     beat of the next, for the following bursts (0 for back to back).
+0x0B   SWEEP        [49:48] reset (0 core, 1 shell, 2 both), [47:40] number of offsets
+                    K, [31:0] expected ``ID``. For each offset i from 0 to K-1, a read
+                    of ``ID`` is started and the reset is asserted at its minimum length
+                    i core_clk cycles after ``reg_req`` rises. The read must complete
+                    with the expected data. The registers hold their reset values
+                    afterwards when the core was reset.
 0x0F   END          Ends the run.
 ====== ============ ===================================================================
 
