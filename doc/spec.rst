@@ -477,3 +477,66 @@ Bin and mask link ports                         Registered at the boundary
 =============================================== ==================================
 
 No multicycle path is used.
+
+12. Prediction Revision
+=======================
+
+The prediction revision adds periodic-impulse prediction in the
+classifier, for each channel, on registers at 0x800 to 0x8FF. It is
+delivered as a change to the frozen design, implemented in the same
+outline, pins, macros and power grid. The rules below are fixed now, so
+that the base revision leaves room for them.
+
+* Rows are converted to absolute symbol numbers (``n - 64 + r``), so a
+  region read out again in a later pass keeps its symbol.
+* An impulse is recorded only when its first row is new in the pass.
+* Impulse regions whose first rows fall on the same symbol are combined
+  into one event, so an impulse split by a persistent stripe counts once.
+* After three equal spacings between events, the predicted span of the
+  next event is painted as impulse (code 2) in the next mask.
+
+13. Floorplan
+=============
+
+The first outline is about 237 x 148 um (1.6:1), a core of about 35,100
+um2, from 18,141 um2 of macros and about 8,500 um2 of standard cells at
+50% utilization. Utilization is standard-cell area (taps, ties, clock and
+hold buffers included, fill and decap excluded) over the core area less
+the macro area, measured on the routed database. The outline is derived
+again from the first routed database and fixed at RTL freeze, after which
+the prediction revision must land near 54% in it.
+
+Each region has its own density limit, measured by the same script. An
+engine region or the statistics cluster is at most 65% at base. The
+classifier region holds at least 2,750 um2, so that it stays at or below
+65% after the prediction revision adds about 8% of the logic.
+
+The core has two bands. The south band (84 um) holds four engine tiles,
+each with the history bank of its first channel mirrored (FN, pins east),
+the engine logic in a channel of about 25 um with its feature table at the
+north end, and the history bank of its second channel (N, pins west).
+Banks of neighboring tiles abut on their back edges. The north band (64
+um) holds, from west to east, the ingest beside the bin pins, the
+statistics cluster of eight 256x64 banks in facing pairs, the history
+writer at the band boundary, the register block under its pins and the
+classifier beside the mask pins. The row buffer of each engine stands in
+the north band above its tile.
+
+14. Clock Tree and Power Grid
+=============================
+
+``core_clk`` enters at the south-west corner. A trunk runs from the pin to
+the band boundary and east along it, with buffered taps into each tile and
+north-band region, and the tree builder builds the leaf trees below the
+taps. SRAM clock pins hang on leaves of the register tree. The insertion
+budget is 180 ps for the trunk and 120 ps below the taps, against a limit
+of 350 ps. The skew limit of 80 ps is split into 30 ps between taps, 30 ps
+within a leaf tree and 20 ps for gated and macro branches. Both are
+measured at the slow corner over every register and macro clock pin.
+
+The grid has M1 rails on every row, M5 and M6 straps over the whole core
+including the macros, M7 straps, and an M8 and M9 mesh whose M9 straps
+are the supply pins. Signals and clocks stay on M1 to M7. Static drop is
+computed with feed points at the bump positions, one bump a rail every 50
+um, with 1.5 mW for each 256x128, 1.0 mW for each 256x64 and 0.4 mW for
+each smaller macro. The limit is 3% on each rail.

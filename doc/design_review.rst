@@ -1,0 +1,84 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan reviews and their coverage
+.. ------------------------------------------------------------------
+
+=====================================
+TFM Design Review Record
+=====================================
+
+1. Findings of the First Review
+===============================
+
+The plan was reviewed against the requirements before design work, and
+each finding below was fixed in the plan. The last column names the
+testbench run or flow run of this project that covers it. Testbench runs
+are those of the verification plan, section 4, and flow runs are recorded
+in ``runs/``.
+
+===== ============================================ ======== ============================================ ===============================================
+ID    Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ===============================================
+DR1   Channel-to-engine mapping ``c mod 4`` put    serious  Engine ``c / ceil(8 / ENGINES)``, so each    ``check_floorplan`` item ``history_tiles`` on
+      the banks of one engine in two tiles, and                 engine's banks stand in its own tile         the placed database, and the congestion map of
+      six 128-bit buses crossed tiles                                                                        the first placement
+DR2   A pass starting just after its channel's     serious  Pass start and commit of one channel are     Run ``commit_race``
+      commit began read a half-written row 0                exclusive, count advances with the fourth
+                                                            write
+DR3   A short pass after a long one read out       serious  Readout covers only labels allocated in the  Run ``readout``
+      stale entries of the earlier channel                  pass
+DR4   Label 63 merged into a real region and grew  serious  Labels 0 to 62 allocated, 63 never merges    Run ``overflow``
+      its box with every later overflow region              and is painted as burst
+DR5   An impulse across a steady ingress stripe    serious  Level 3 marks persistent minislots, which    Run ``stripes``
+      became one region that fits no class                  are not labeled and are painted as ingress
+DR6   A re-enabled channel used its old history    serious  Enable clears symbol count and primed state, Run ``enable``
+      and floor                                             effective between bursts
+DR7   A core reset cut a mask, and receivers       serious  Beat index and sequence number in each       Run ``resets`` (core reset alone mid-traffic,
+      resuming mid-burst caused a false framing             beat, discard to the first ``bin_last``      first access after the reset)
+      error                                                 after reset
+DR8   A 24 um engine channel reached 78% with      serious  Outline about 237 x 148 um, banks abut,      ``check_floorplan`` region densities on the
+      hold buffers and halos                                engines spread north, 65% region limit       first placement, with the congestion map
+DR9   The classifier region could not hold the     serious  Region sized for the prediction revision     ``check_floorplan`` classifier density at base
+      prediction logic
+DR10  Gated SRAM clocks put SRAM pins 40 ps        serious  SRAM clocks ungated, few coarse unit gates,  ``clock_report`` insertion and skew on the
+      behind flip-flops on one tap                          skew split 30, 30 and 20 ps                  clock-tree and routed databases
+DR11  Estimates summed to 42,000 cells and hold    minor    Estimates corrected to 46,000, utilization   Cell count of the first synthesis and
+      buffers were not counted                              measured on the routed database              utilization of the first routed database
+DR12  Software could not tell the base revision    minor    Revision field in the identification         Run ``registers``
+      from the prediction revision                          register
+DR13  Feature updates in a run of one label read   minor    Forwarding of updates in flight              Run ``stripes`` (full-width impulse row)
+      an entry not yet updated
+===== ============================================ ======== ============================================ ===============================================
+
+2. Findings of the Second Review
+================================
+
+A second reading of the plan and the requirements, with nothing run,
+gave the cases below. Each was settled in the specification before the
+RTL was written.
+
+===== ============================================ ======== ============================================ ===============================================
+ID    Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ===============================================
+R1    Regions anywhere in the 64-symbol window     serious  A region is painted only when its newest     Run ``stripes`` (an old region is not painted
+      were painted, so one impulse erased a                 row is new since the previous pass, and the  again), and the expected masks of every run
+      channel for 64 symbols                                sequence number says which symbols the mask
+                                                            governs (specification, sections 8.1, 8.3)
+R2    The overflow label's box erased minislots    serious  A 240-bit map of label-63 columns in new     Run ``overflow``
+      that held no interference                             rows is painted instead of a box
+                                                            (specification, section 7.4)
+R3    An asynchronous reset assertion reached      serious  Assertion and release of both resets are     Run ``resets`` (resets at minimum length, in
+      synchronous-reset flip-flops in different             synchronized, with the added clocks in the   each cycle of a register transfer)
+      cycles and could damage a register write              minimum reset length (specification,
+                                                            section 10.2)
+R4    A core reset during a register read could    serious  Crossing address, write-data and read-data   Run ``resets`` (``SWEEP`` of the core reset
+      return 0 with a normal acknowledge                    registers are not reset, and the core reset  over every cycle of a read)
+                                                            outlasts the shell's capture
+R5    Prediction would count one impulse several   serious  Rule set for the prediction revision:        Not built yet. Test plan of the prediction
+      times and compare wrong spacings                      absolute symbol numbers, an impulse recorded revision
+                                                            only when its first row is new, impulse
+                                                            regions of one symbol combined
+R6    The classifier region (2,400 um2) would      serious  At least 2,750 um2 reserved for the          ``check_floorplan`` classifier region area and
+      reach 75% after the prediction drop                   classifier and prediction, region            density at base
+                                                            recomputed from the first routed database
+===== ============================================ ======== ============================================ ===============================================

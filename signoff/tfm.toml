@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------
+# tfm.toml
+# Sign-off configuration of the interference mapper
+# ------------------------------------------------------------------
+
+include = "signoff/tfm.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tfm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tfm_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "outside pins, asserted and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.*request*", "u_regs.*acknowledge*"]
+reason = "four-phase request and acknowledge of the register shell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.*held*"]
+reason = "address, write data and read data held stable while the request or acknowledge is high"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after global placement"
