@@ -1,0 +1,35 @@
+// ------------------------------------------------------------------
+// fakeram_256x64.sv
+// Behavioral model of the 256x64 SRAM macro
+// ------------------------------------------------------------------
+
+module fakeram_256x64 (
+    input  logic          clk,
+    input  logic          ce_in,
+    input  logic          we_in,
+    input  logic [7:0]    addr_in,
+    input  logic [63:0]   wd_in,
+    output logic [63:0]   rd_out
+);
+
+    logic [63:0] memory [256];
+
+    // Write replaces the word
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+    // Every enabled edge reads, so a write returns the old word. An edge
+    // without ce_in leaves the output unknown, which exposes read data
+    // used at the wrong time.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
