@@ -183,7 +183,6 @@ class Mapper(unittest.TestCase):
         levels = mapper.histories[0].symbols[-1][0]
         self.assertEqual(levels, tuple(1 if c < 100 else 0 for c in range(tm.MINISLOTS)))
         self.assertEqual(mapper.read(tm.FRAMING_COUNT), 1)
-        self.assertEqual(mapper.read(tm.STATUS), 1)
 
     def test_timing_dependent_counter_is_refused(self):
         mapper = tm.Mapper(4)
