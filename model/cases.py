@@ -46,7 +46,9 @@ DRAIN_LIMIT = 600000
 REG_ACCESS_CLOCKS = 110
 REG_CLOCK_RATIO = 10.63
 PASS_CLOCKS = 15616
+READOUT_CLOCKS = 3128
 MASK_CLOCKS = 1000
+DRAIN_MARGIN = 4000
 QUIET_CLOCKS = 20000
 RACE_LATENCY = 64
 
@@ -178,12 +180,14 @@ class Case:
         self.time += offsets * 400
 
     def drain(self, settle=3000):
+        # The quiet time of a drain can count from a mask beat seen long
+        # before, so idle first until every pending mask has left.
         if self.ready_low:
             raise ValueError("a drain needs mask_ready high")
-        self.idle(settle)
+        self.idle(max(settle, self.mask_done + DRAIN_MARGIN - self.time))
         self.model.drain()
         self.emit(OP_DRAIN, DRAIN_LIMIT)
-        self.time = max(self.time, self.mask_done) + QUIET_CLOCKS
+        self.time += QUIET_CLOCKS
         for c, channel in enumerate(self.model.channels):
             if self.pending[c] is not None:
                 self.estimated_last[c] = channel.number
@@ -265,7 +269,7 @@ class Case:
             return
         e = self.engine(c)
         start = max(self.time, self.engine_free[e])
-        self.engine_free[e] = start + PASS_CLOCKS + 200
+        self.engine_free[e] = start + PASS_CLOCKS + READOUT_CLOCKS
         self.mask_done = max(self.mask_done, self.engine_free[e] + MASK_CLOCKS)
         if start > self.time:
             self.pending[c] = start
