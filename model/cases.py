@@ -455,11 +455,11 @@ def round_of_bursts(case, sceneries, channels, symbol, shapes=None):
 
 
 def traffic_shapes(c, symbol, scenery, scene):
-    if symbol % 3 == c % 3:
-        first = 10 + 23 * c
+    if symbol % 4 == c % 4 and symbol > 1:
+        first = 10 + 23 * (c % 6)
         scenery.paint(scene, span(first, first + 60), STRONG)
-    if symbol % 4 == 1 and symbol > 1:
-        first = 150 + 7 * c
+    if symbol % 4 == (c + 2) % 4 and symbol > 1:
+        first = 190 + 4 * (c % 6)
         scenery.paint(scene, span(first, first + 20), ELEVATED)
 
 
