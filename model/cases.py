@@ -126,6 +126,7 @@ class Case:
         self.mask_done = 0
         self.drain_marks = [(None, 0)] * tm.CHANNELS
         self.guaranteed = [0] * tm.CHANNELS
+        self.passes = [0] * tm.CHANNELS
         self.persistent = {c: set() for c in range(tm.CHANNELS)}
 
     def engine(self, c):
@@ -198,9 +199,14 @@ class Case:
                 continue
             if history is not channel.history:
                 number = 0
-            if channel.number - number >= self.refresh:
-                self.guaranteed[c] += 1
+            due = 1 if channel.number - number >= self.refresh else 0
+            self.guaranteed[c] += max(due, self.passes[c])
+            self.passes[c] = 0
             self.drain_marks[c] = (channel.history, channel.number)
+
+    def pass_start(self, c):
+        self.model.pass_start(c)
+        self.passes[c] += 1
 
     def expect(self, c, count=None, sustained=False):
         # A sustained run relies on the throughput goal: every pass starts
@@ -551,10 +557,10 @@ def backpressure(case):
     case.model.late = {second}
     for symbol in range(1, R + 1):
         round_of_bursts(case, sceneries, [first], symbol, traffic_shapes)
-    case.model.pass_start(first)
+    case.pass_start(first)
     for symbol in range(1, 2 * R + 1):
         round_of_bursts(case, sceneries, [second], symbol, traffic_shapes)
-    case.model.pass_start(second)
+    case.pass_start(second)
     case.drain()
     for address in (tm.OVERRUN_COUNT + first, tm.OVERRUN_COUNT + second,
                     tm.MASK_COUNT + first, tm.MASK_COUNT + second, tm.STATUS):
@@ -610,13 +616,13 @@ def framing(case):
     case.model.manual = True
 
     normal(first, R)
-    case.model.pass_start(first)
+    case.pass_start(first)
 
     # unprimed channel: an early end must leave it unprimed
     case.burst(second, low(second, span(0, 30)), variant=1, beat=100)
     case.burst(second, sceneries[second].noise(), variant=1, beat=0)
     normal(second, R)
-    case.model.pass_start(second)
+    case.pass_start(second)
 
     # primed channel: minislots graded before the error keep their statistics
     case.burst(first, sceneries[first].noise(), variant=3, beat=480, other=disabled)
@@ -624,7 +630,7 @@ def framing(case):
     case.burst(first, sceneries[first].noise(), variant=2, beat=3)
     case.burst(first, low(first, span(150, 200)), variant=3, beat=1, other=second)
     normal(first, R)
-    case.model.pass_start(first)
+    case.pass_start(first)
 
     # a disabled channel, with and without framing faults
     normal(disabled, 1)
@@ -638,7 +644,7 @@ def framing(case):
     case.burst(second, low(second, span(0, 1)), variant=1, beat=4)
     case.burst(second, sceneries[second].noise(), variant=2, beat=1)
     normal(second, R)
-    case.model.pass_start(second)
+    case.pass_start(second)
 
     case.drain()
     for c in (first, second, disabled):
@@ -680,8 +686,8 @@ def overflow(case):
         newest = number == R
         symbol(first, range(0, 125, 2) if newest else ())
         symbol(second, range(0, 199, 2) if newest else ())
-    case.model.pass_start(first)
-    case.model.pass_start(second)
+    case.pass_start(first)
+    case.pass_start(second)
     case.drain()
 
     # second group: overflow cells in new rows, and cells touching both an
@@ -693,16 +699,16 @@ def overflow(case):
     for _ in range(R - 2):
         symbol(first)
         symbol(second)
-    case.model.pass_start(first)
-    case.model.pass_start(second)
+    case.pass_start(first)
+    case.pass_start(second)
     case.drain()
 
     # third group: nothing new, old regions and overflow cells stay unpainted
     for _ in range(R):
         symbol(first)
         symbol(second)
-    case.model.pass_start(first)
-    case.model.pass_start(second)
+    case.pass_start(first)
+    case.pass_start(second)
     case.drain()
 
     for c in (first, second):
@@ -870,19 +876,19 @@ def readout(case):
 
     # many regions, then few on the other channel of the engine
     group(first, many)
-    case.model.pass_start(first)
+    case.pass_start(first)
     group(second, few)
-    case.model.pass_start(second)
+    case.pass_start(second)
     case.drain()
 
     # many regions, then few on the same channel
     renew(first, 1 << second)
     group(first, many)
-    case.model.pass_start(first)
+    case.pass_start(first)
     case.drain()
     renew(first, 1 << second)
     group(first, few)
-    case.model.pass_start(first)
+    case.pass_start(first)
     case.drain()
 
     for c in (first, second):

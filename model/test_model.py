@@ -69,6 +69,7 @@ class Labels(unittest.TestCase):
         cells = [(0, 3), (1, 0), (1, 1), (1, 2)]
         labeling = tm.label_window(window(cells), 0)
         self.assertEqual(labeling.regions, [(0, 1, 0, 3, 4, 4)])
+        self.assertEqual(labeling.roots, [0])
         self.assertFalse(labeling.overflowed)
 
     def test_exactly_63_regions_do_not_overflow(self):

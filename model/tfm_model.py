@@ -158,8 +158,9 @@ def update_stats(stats, power_code, peak_code, thresholds):
 class Labeling:
     """Regions of one window, independent of the number of new rows."""
 
-    def __init__(self, regions, overflow_cells, overflowed, persist_columns):
+    def __init__(self, regions, overflow_cells, overflowed, persist_columns, roots=None):
         self.regions = regions
+        self.roots = roots
         self.overflow_cells = overflow_cells
         self.overflowed = overflowed
         self.persist_columns = persist_columns
@@ -241,10 +242,11 @@ def label_window(rows, strong_only):
         region[3] = max(region[3], entry[3])
         region[4] += entry[4]
         region[5] += entry[5]
-    regions = [tuple(combined[top]) for top in sorted(combined)]
+    roots = sorted(combined)
+    regions = [tuple(combined[top]) for top in roots]
 
     persist_columns = [c for c in range(MINISLOTS) if rows[-1][c] == 3]
-    return Labeling(regions, overflow_cells, overflowed, persist_columns)
+    return Labeling(regions, overflow_cells, overflowed, persist_columns, roots)
 
 
 # ------------------------------------------------------------------
