@@ -185,14 +185,10 @@ class Case:
         # before, so idle first until every pending mask has left.
         if self.ready_low:
             raise ValueError("a drain needs mask_ready high")
-        self.idle(max(settle, self.mask_done + DRAIN_MARGIN - self.time))
+        self.settle(settle)
         self.model.drain()
         self.emit(OP_DRAIN, DRAIN_LIMIT)
         self.time += QUIET_CLOCKS
-        for c, channel in enumerate(self.model.channels):
-            if self.pending[c] is not None:
-                self.estimated_last[c] = channel.number
-                self.pending[c] = None
         for c, channel in enumerate(self.model.channels):
             history, number = self.drain_marks[c]
             if channel.history is None:
@@ -203,6 +199,14 @@ class Case:
             self.guaranteed[c] += max(due, self.passes[c])
             self.passes[c] = 0
             self.drain_marks[c] = (channel.history, channel.number)
+
+    def settle(self, least=0):
+        """Idle until the estimated end of every pending mask."""
+        self.idle(max(least, self.mask_done + DRAIN_MARGIN - self.time))
+        for c, channel in enumerate(self.model.channels):
+            if self.pending[c] is not None:
+                self.estimated_last[c] = channel.number
+                self.pending[c] = None
 
     def pass_start(self, c):
         self.model.pass_start(c)
@@ -783,8 +787,8 @@ def commit_race(case):
     R = case.refresh
     S = case.share
     engines = case.engines
-    iterations = 4
-    step = max(1, 96 // (iterations * engines))
+    iterations = 8
+    step = max(1, 256 // (iterations * engines))
     racers = [k * S for k in range(engines)]
     holders = [k * S + 1 for k in range(engines)]
     sceneries = {c: Scenery(rnd) for c in racers + holders}
@@ -818,7 +822,7 @@ def commit_race(case):
 
     index = 0
     for iteration in range(iterations):
-        segment = 186 - 16 * iteration
+        segment = 190 - 10 * iteration
         impulse = span(20 + 8 * iteration, 60 + 8 * iteration)
         pending = []
 
@@ -841,12 +845,13 @@ def commit_race(case):
                 racer_burst(racer, impulse=impulse if j == R - 1 else None)
             if case.time > holder_end + PASS_CLOCKS - 1000:
                 raise AssertionError("racer %d is not due while its engine is busy" % racer)
-            offset = -48 + step * index
+            offset = -128 + step * index
             index += 1
             pending.append((holder_end + PASS_CLOCKS + RACE_LATENCY + offset - 960, racer))
             pending.sort()
         race_due(1 << 40)
-        case.drain()
+        case.settle()
+    case.drain()
     case.expect_all()
 
 
