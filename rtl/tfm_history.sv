@@ -6,8 +6,7 @@
 module tfm_history #(
     parameter  int ENGINES    = 4,
     parameter  int REFRESH    = 2,
-    localparam int PER_ENGINE = (8 + ENGINES - 1) / ENGINES,
-    localparam int LOCAL_BITS = $clog2(PER_ENGINE)
+    localparam int PER_ENGINE = (8 + ENGINES - 1) / ENGINES
 ) (
     input  logic                               clk,
     input  logic                               rst,
@@ -27,7 +26,7 @@ module tfm_history #(
 
     // Pass starts
     input  logic [ENGINES-1:0]                 pass_request,
-    input  logic [ENGINES-1:0][LOCAL_BITS-1:0] pass_channel,
+    input  logic [ENGINES-1:0][1:0]            pass_channel,
     output logic [ENGINES-1:0]                 pass_grant,
     output logic [ENGINES-1:0][11:0]           pass_number,
     output logic [ENGINES-1:0][6:0]            pass_count,
@@ -37,7 +36,7 @@ module tfm_history #(
 
     // History writes
     output logic [ENGINES-1:0]                 wr_valid,
-    output logic [ENGINES-1:0][LOCAL_BITS-1:0] wr_bank,
+    output logic [ENGINES-1:0][1:0]            wr_bank,
     output logic [ENGINES-1:0][7:0]            wr_address,
     output logic [ENGINES-1:0][127:0]          wr_data,
     input  logic [ENGINES-1:0]                 wr_done,
@@ -57,12 +56,12 @@ module tfm_history #(
     // Channel map
     // ------------------------------------------------------------------
 
-    logic [7:0][LOCAL_BITS-1:0] local_of;
-    logic [7:0][ENGINES-1:0]    engine_of;
+    logic [7:0][1:0]         local_of;
+    logic [7:0][ENGINES-1:0] engine_of;
 
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            local_of[c]  = LOCAL_BITS'(c % PER_ENGINE);
+            local_of[c]  = 2'(c % PER_ENGINE);
             engine_of[c] = ENGINES'(1) << (c / PER_ENGINE);
         end
     end
@@ -104,7 +103,7 @@ module tfm_history #(
     logic [ENGINES-1:0]    commit_engine;
     logic                  commit_cleared;
     logic [479:0]          symbol;
-    logic [LOCAL_BITS-1:0] write_bank;
+    logic [1:0]            write_bank;
     logic [7:0]            write_address;
     logic                  blocked;
     logic                  done;
@@ -192,7 +191,7 @@ module tfm_history #(
     // Pass starts
     // ------------------------------------------------------------------
 
-    logic [ENGINES-1:0][LOCAL_BITS-1:0] granted_local;
+    logic [ENGINES-1:0][1:0]            granted_local;
     logic [7:0][11:0]                   difference;
     logic [7:0][6:0]                    fresh;
     logic [7:0]                         commit_of;
@@ -220,12 +219,12 @@ module tfm_history #(
             for (int j = 0; j < PER_ENGINE; j++) begin
                 if (k * PER_ENGINE + j < 8) begin
                     pending_of[k * PER_ENGINE + j]  = oldest_pending[k][j];
-                    granting_of[k * PER_ENGINE + j] = pass_grant[k] & (granted_local[k] == LOCAL_BITS'(j));
-                    if (pass_channel[k] == LOCAL_BITS'(j)) begin
+                    granting_of[k * PER_ENGINE + j] = pass_grant[k] & (granted_local[k] == 2'(j));
+                    if (pass_channel[k] == 2'(j)) begin
                         grant_next[k] = pass_request[k] & ~pass_grant[k] & ~commit_of[k * PER_ENGINE + j];
                         overrun_next[k * PER_ENGINE + j] = grant_next[k] & (fresh[k * PER_ENGINE + j] >= 7'(2 * REFRESH));
                     end
-                    if (granted_local[k] == LOCAL_BITS'(j)) begin
+                    if (granted_local[k] == 2'(j)) begin
                         pass_number[k]  = number[k * PER_ENGINE + j];
                         pass_count[k]   = count[k * PER_ENGINE + j];
                         pass_new[k]     = fresh[k * PER_ENGINE + j];
