@@ -160,11 +160,12 @@ Address  Name              Access Reset    Fields
 
 Fields not listed read 0, and writes to them are ignored. In the base
 revision the ``ID`` register reads ``0x7F4D0042`` with four engines, and
-``0x7F4D0024`` with two. ``mean_shift`` of 0 is taken as 1.
+``0x7F4D0024`` with two.  A ``mean_shift`` of 0 acts as 1.
 
 RC registers are 16-bit counters that saturate at 0xFFFF, and a write of
 any value clears them. ``SYMBOL_COUNT`` is cleared by a core reset and
-when its channel is enabled, and writes to it are ignored.
+when its channel becomes active again, and writes to it are ignored.
+``mean_shift`` reads back as written.
 
 4.3 Concurrent Events
 ---------------------
@@ -185,7 +186,10 @@ ENABLE write to 0 while a pass of the channel   The pass completes and its mask 
 is running
 ENABLE 0 to 1                                   Clears the channel's symbol count, symbol
                                                 number, primed flag and last-pass number at
-                                                the channel's next burst.
+                                                the first beat of the channel's next burst,
+                                                where the channel becomes active again. Masks
+                                                of passes started before then keep the old
+                                                numbering.
 Write of a threshold while bursts arrive        The new value applies from the next minislot
                                                 graded after the write. Writes between bursts
                                                 give a defined result.

@@ -104,8 +104,9 @@ the beat named.
 
 * ``bin_last`` on beat ``j`` with ``j < 959`` (early end). The burst ends
   with that beat.
-* Beat 959 without ``bin_last`` (long burst). The burst continues, and
-  its remaining beats up to and including the next ``bin_last`` are
+* Beat 959 without ``bin_last`` (long burst). The error is detected on
+  the next beat, so all 240 minislots are graded. The burst continues,
+  and its remaining beats up to and including the next ``bin_last`` are
   dropped.
 * A beat ``j > 0`` whose ``bin_channel`` differs from the burst's channel.
   The remaining beats up to and including the next ``bin_last`` are
@@ -115,8 +116,12 @@ A framing error sets the channel's sticky framing bit and adds one to its
 framing counter, once per burst. The symbol is not committed. Framing is
 judged only for bursts of enabled channels.
 
-A burst whose channel is disabled at its first beat is accepted and
-dropped. It changes no state of that channel.
+Each channel has an active flag, which takes the value of its bit of
+``ENABLE`` at the first beat of each of its bursts. A burst of an inactive
+channel is accepted and dropped, and changes no other state of that
+channel. When the flag turns from 0 to 1, the channel's primed flag,
+symbol count, symbol number and last-pass number are cleared at that
+beat.
 
 After a core reset the ingest discards every beat up to and including the
 first beat with ``bin_last``. This is not a framing error. The first burst
@@ -194,7 +199,9 @@ the old floor and peak hold and the new count, in the order below.
 
 The writer assembles the 240 levels of a burst. When the burst ends on
 beat 959 with ``bin_last`` and no framing error, the levels are committed
-as the channel's next symbol. A commit is four consecutive writes of
+as the channel's next symbol. Symbols are numbered from 0 in the order
+of their commits, so after ``n`` commits the newest symbol is ``n - 1``.
+A commit is four consecutive writes of
 quarters 0 to 3 into the next slot of the channel's bank. The channel's
 symbol count (saturating at 64) and its symbol number (12 bits, wrapping)
 advance with the fourth write. A core reset and a channel enable clear
@@ -213,7 +220,7 @@ stalls the bin link.
 7.1 Passes
 ----------
 
-A channel is due when it is enabled and at least ``refresh symbols``
+A channel is due when it is active and at least ``refresh symbols``
 symbols have been committed since its last pass started (since the reset
 or enable, for the first pass). An idle engine starts a pass for one of
 its due channels. When several are due, it takes the first in cyclic
@@ -264,7 +271,9 @@ labels of neighbors are taken at their current roots.
    overflowed.
 
 Label 63 is the overflow label. It never merges and is never a root of a
-real region. With 8-connectivity at most two different real roots can meet
+real region. Because it exists only once all 63 real labels are in use,
+rules 2 and 3 give the same label. A pass with exactly 63 regions does not
+overflow. With 8-connectivity at most two different real roots can meet
 at one cell, so at most one merge happens per cell. The decision for a cell
 uses the label of its left neighbor, decided the clock before, which makes
 the left-label loop one cycle by architecture.
