@@ -20,7 +20,7 @@ module tfm_tb;
   localparam int      REG_RESET_MIN  = 4;
   localparam int      DRAIN_QUIET    = 20000;
   localparam int      DRAIN_STEP     = 256;
-  localparam int      ACCESS_LIMIT   = 4000;
+  localparam int      ACCESS_LIMIT   = 500;
   localparam longint  REG_PERIOD_PS  = 10000;
   localparam longint  REG_OFFSET_PS  = 3217;
   localparam longint  EDGE_GUARD_PS  = 20;
@@ -127,6 +127,7 @@ module tfm_tb;
   longint      timeout_cycles = 3000000;
   int          bin_gap_percent = 0;
   bit          bin_noise     = 1'b0;
+  bit          trace         = 1'b0;
 
   logic [63:0] command_mem  [COMMAND_WORDS];
   logic [63:0] expected_mem [EXPECTED_WORDS];
@@ -337,6 +338,9 @@ module tfm_tb;
       end
       core_rst_n = 1'b0;
       core_resets++;
+      if (trace) begin
+        $display("trace %0d: core reset for %0d cycles", cycle, core_reset_cycles);
+      end
       core_cycles(core_reset_cycles);
       core_rst_n = 1'b1;
       core_reset_cycles = 0;
@@ -351,6 +355,9 @@ module tfm_tb;
       end
       reg_rst_n = 1'b0;
       reg_resets++;
+      if (trace) begin
+        $display("trace %0d: shell reset for %0d cycles", cycle, reg_reset_cycles);
+      end
       #(real'(reg_reset_cycles * REG_PERIOD_PS) / 1000.0);
       reg_rst_n = 1'b1;
       reg_reset_cycles = 0;
@@ -418,6 +425,10 @@ module tfm_tb;
 
       // Bin link transfer
       bin_accepted = bin_valid && sample_bin_ready;
+      if (trace && bin_accepted && presented_final) begin
+        $display("trace %0d: burst of channel %0d ends, committed %0d as symbol %0d", cycle,
+                 presented_channel, presented_committed, commit_count[presented_channel]);
+      end
       if (bin_accepted && presented_final && presented_committed) begin
         commit_time[presented_channel][commit_count[presented_channel] % 4096] = cycle;
         commit_valid[presented_channel][commit_count[presented_channel] % 4096] = 1'b1;
@@ -487,6 +498,10 @@ module tfm_tb;
     if (int'(index) != mask_position) begin
       fail($sformatf("mask order: beat index %0d where beat %0d was due, channel %0d n %0d",
                      index, mask_position, channel, sequence_number));
+    end
+    if (trace && mask_position == 0) begin
+      $display("trace %0d: mask of channel %0d n %0d after n %0d, segment %0d", cycle, channel,
+               sequence_number, sequence_prev[channel], segment[channel]);
     end
     if (mask_position == 0) begin
       mask_channel_now = channel;
@@ -770,6 +785,10 @@ module tfm_tb;
     access_pending = 1'b1;
     wait (access_pending == 1'b0);
     read_data = access_rdata;
+    if (trace) begin
+      $display("trace %0d: %s %h data %h", cycle, write ? "write" : "read", address,
+               write ? data : read_data);
+    end
   endtask
 
   task automatic register_write(input logic [11:0] address, input logic [31:0] data);
@@ -979,9 +998,12 @@ module tfm_tb;
   task automatic command_drain(input longint limit);
     longint start;
     start = cycle;
+
+    // The quiet time counts from the start of the drain, so that a pass that
+    // is still running when the drain begins delivers its mask first.
     forever begin
       core_cycles(DRAIN_STEP);
-      if (cycle - last_mask_seen >= DRAIN_QUIET) begin
+      if (cycle - last_mask_seen >= DRAIN_QUIET && cycle - start >= DRAIN_QUIET) begin
         break;
       end
       if (cycle - start > limit) begin
@@ -1145,6 +1167,7 @@ module tfm_tb;
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
     void'($value$plusargs("bin_gap=%d", bin_gap_percent));
     bin_noise = $test$plusargs("bin_noise");
+    trace = $test$plusargs("trace");
     period_ps = longint'(period_ns * 1000.0);
     core_low_ps = period_ps / 2;
 
