@@ -1,0 +1,121 @@
+# ------------------------------------------------------------------
+# cts.tcl
+# Clock trees, SRAM clock pins and post-tree repair
+# ------------------------------------------------------------------
+
+set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] placed.odb]
+source [file join [file dirname [info script]] open.tcl]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------
+
+# The tree builder would give the macros a tree of their own, clocked
+# well before the flops. Their clock pins are taken off before the tree
+# is built and hung on the nearest leaf of their own clock afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# ------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_sink_cluster \
+    -sink_clustering_max_diameter $cts_cluster_diam -balance_levels -repair_clock_nets
+
+# ------------------------------------------------------------------
+# SRAM clock pins onto the leaves
+# ------------------------------------------------------------------
+
+# Leaves of a clock net: the nets below it, through tree buffers, that
+# drive register clock pins.
+proc clock_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            } else {
+                incr sinks
+            }
+        }
+        if {$sinks} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root_name
+    set root [$block findNet $root_name]
+    set best ""
+    set best_distance 1e30
+    lassign [$iterm getAvgXY] found px py
+    foreach leaf [clock_leaves $root] {
+        set driver ""
+        foreach candidate [$leaf getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { set best $root }
+    $iterm connect $best
+}
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $open_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set_placement_padding -global -left $pad_left -right $pad_right
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
+    -max_utilization 70 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $build_dir/reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $build_dir/reports/cts_hold_paths.txt
+
+write_db $build_dir/cts.odb

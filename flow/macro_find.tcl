@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# macro_find.tcl
+# Find the 24 macros by master and index
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# The channel or engine comes from the bracketed indices of the
+# instance path: statistics g_bank[c], history g_engine[k] and g_bank[j]
+# (channel k * banks_per_engine + j), row buffer and features g_engine[k].
+proc macro_key {name master} {
+    set indices [regexp -all -inline {\[([0-9]+)\\?\]} $name]
+    set numbers {}
+    foreach {whole number} $indices { lappend numbers $number }
+    switch -- $master {
+        fakeram_256x64 {
+            if {[llength $numbers] != 1} { error "cannot read the channel of $name" }
+            return stats/[lindex $numbers 0]
+        }
+        fakeram_256x128 {
+            if {[llength $numbers] == 2} {
+                return history/[expr {[lindex $numbers 0] * $::banks_per_engine + [lindex $numbers 1]}]
+            }
+            if {[llength $numbers] == 1} { return history/[lindex $numbers 0] }
+            error "cannot read the channel of $name"
+        }
+        fakeram7_64x28 {
+            if {[llength $numbers] != 1} { error "cannot read the engine of $name" }
+            return row_buffer/[lindex $numbers 0]
+        }
+        fakeregfile_64x64 {
+            if {[llength $numbers] != 1} { error "cannot read the engine of $name" }
+            return features/[lindex $numbers 0]
+        }
+    }
+    error "unexpected macro master $master"
+}
+
+set expected_count {fakeram_256x64 8 fakeram_256x128 8 fakeram7_64x28 4 fakeregfile_64x64 4}
+set macro_inst [dict create]
+set found_count [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $expected_count $master]} continue
+    set key [macro_key [$inst getName] $master]
+    if {[dict exists $macro_inst $key]} {
+        error "two macros claim $key: [[dict get $macro_inst $key] getName] and [$inst getName]"
+    }
+    dict set macro_inst $key $inst
+    dict incr found_count $master
+}
+dict for {master count} $expected_count {
+    set found [expr {[dict exists $found_count $master] ? [dict get $found_count $master] : 0}]
+    if {$found != $count} {
+        error "expected $count instances of $master, found $found"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![dict exists $expected_count [[$inst getMaster] getName]]} {
+        error "unplanned macro [$inst getName] of [[$inst getMaster] getName]"
+    }
+}

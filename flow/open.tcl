@@ -1,0 +1,52 @@
+# ------------------------------------------------------------------
+# open.tcl
+# Corners, libraries and design for a stage
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $build_dir/reports $build_dir/logs
+
+suppress_message STA 1212
+suppress_message STA 1140
+
+# Corners
+if {![info exists flow_corners]} {
+    set flow_corners {slow fast}
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    foreach lib [concat [stdcell_libs $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Design
+if {[info exists open_db]} {
+    read_db $open_db
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $stdcell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $build_dir/synth.v
+    link_design tfm
+}
+
+# Parasitic estimates
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M5
+# and above, whose resistance is about 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+set dont_use_lib_cells [get_lib_cells $dont_use_cells]
+set_dont_use $dont_use_lib_cells
+
+# Constraints
+if {![info exists open_sdc]} {
+    set open_sdc $flow_sdc
+}
+read_sdc $open_sdc

@@ -1,0 +1,68 @@
+# ------------------------------------------------------------------
+# place.tcl
+# Global placement, scan, repair and legalization
+# ------------------------------------------------------------------
+
+set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] floorplan.odb]
+source [file join [file dirname [info script]] open.tcl]
+
+# ------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------
+
+source $project_root/flow/scan_swap.tcl
+
+# ------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------
+
+set_placement_padding -global -left $pad_left -right $pad_right
+global_placement -timing_driven -routability_driven -density $place_density \
+    -keep_resize_below_overflow 0 \
+    -pad_left $pad_left -pad_right $pad_right
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+source $project_root/flow/scan_stitch.tcl
+write_db $build_dir/global.odb
+
+# ------------------------------------------------------------------
+# Port buffers and electrical repair
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# buffer_ports skips inputs under case analysis, so test_mode gets its
+# buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode \
+    -buffer_name test_mode_input -net_name test_mode_buffered
+
+repair_tie_fanout -separation 1 [lindex $tie_hi 0]/[lindex $tie_hi 1]
+repair_tie_fanout -separation 1 [lindex $tie_lo 0]/[lindex $tie_lo 1]
+repair_design -max_utilization 70
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 70 -repair_tns 100
+
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $build_dir/reports/place_paths.txt
+report_design_area
+
+write_db $build_dir/placed.odb

@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------
+# route.tcl
+# Global routing, repair and detailed routing
+# ------------------------------------------------------------------
+
+set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] cts.odb]
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/congestion.rpt
+write_db $build_dir/global_route.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ------------------------------------------------------------------
+# Repair at global route
+# ------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -max_utilization 70
+repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
+    -max_utilization 70 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+write_db $build_dir/routed.odb

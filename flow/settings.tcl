@@ -1,0 +1,159 @@
+# ------------------------------------------------------------------
+# settings.tcl
+# Paths, libraries and stage settings
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------------
+
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+    set platform_dir /opt/orfs/flow/platforms/asap7
+}
+if {[info exists ::env(TFM_BUILD)]} {
+    set build_dir [file normalize $::env(TFM_BUILD)]
+} else {
+    set build_dir $project_root/build/flow
+}
+set design_json   $project_root/design.json
+if {[info exists ::env(TFM_DESIGN)]} {
+    set design_json [file normalize $::env(TFM_DESIGN)]
+}
+set func_sdc      $project_root/constraints/tfm_func.sdc
+set shift_sdc     $project_root/constraints/tfm_shift.sdc
+set flow_sdc      $project_root/flow/tfm_flow.sdc
+set thread_count  8
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+
+set lib_dir       $platform_dir/lib/NLDM
+set lef_dir       $platform_dir/lef
+set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
+
+# The first flavour gives flip-flops, clock cells, ties and fill.
+set vt_flavours   {L SL R}
+set vt_names      {L LVT SL SLVT R RVT}
+set corner_names  {slow fast typical}
+set corner_tag    {slow SS fast FF typical TT}
+
+set stdcell_lefs {}
+foreach vt $vt_flavours {
+    lappend stdcell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x28 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs $lef_dir/$master.lef
+    lappend macro_libs $lib_dir/$master.lib
+}
+
+# Kit Liberty of one corner and the given flavours
+proc stdcell_libs {corner {flavours ""}} {
+    global lib_dir vt_flavours vt_names corner_tag
+    if {$flavours eq ""} { set flavours $vt_flavours }
+    set tag [dict get $corner_tag $corner]
+    set files {}
+    foreach vt $flavours {
+        set name [dict get $vt_names $vt]
+        lappend files \
+            $lib_dir/asap7sc7p5t_AO_${name}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${name}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${name}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
+    }
+    return $files
+}
+
+# ------------------------------------------------------------------
+# Cell choice
+# ------------------------------------------------------------------
+
+# Flip-flops map to DFFHQNx1 alone, the one flop with a scan twin
+# (SDFHx1) of the same pins. Scan cells and clock gates are placed by
+# the scan script and the RTL only.
+set dont_use_cells {
+    *x1p*_ASAP7*  *xp*_ASAP7*  SDF*  ICG*
+    DFFHQx4*  DFFHQNx2*  DFFHQNx3*  DFFLQ*  DFFASRHQN*  DHL*  DLL*
+}
+set flop_master     DFFHQNx1_ASAP7_75t_L
+set scan_master     SDFHx1_ASAP7_75t_L
+set tie_hi          {TIEHIx1_ASAP7_75t_L H}
+set tie_lo          {TIELOx1_ASAP7_75t_L L}
+set tap_master      TAPCELL_ASAP7_75t_L
+set hold_buffer     BUFx2_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set fill_cells {
+    FILLERxp5_ASAP7_75t_L  FILLER_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L    DECAPx2_ASAP7_75t_L  DECAPx4_ASAP7_75t_L
+    DECAPx6_ASAP7_75t_L    DECAPx10_ASAP7_75t_L
+}
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+set synth_corner     slow
+set synth_period_ps  941
+set abc_driver       BUFx2_ASAP7_75t_L
+set abc_load_ff      3.9
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Core of 4,389 sites by 548 rows (237.006 x 147.96 um). The derivation
+# from the synthesized area is printed by the floorplan stage.
+set site_width       0.054
+set row_height       0.270
+set core_sites       4389
+set core_rows        548
+set core_margin      2.160
+set target_util      0.50
+
+# Bands and tiles
+set south_band_rows  312
+set engine_count     4
+set pin_halo         1.512
+set bank_pair_gap    5.0
+set ingest_width     22.0
+set register_width   38.0
+set register_height  20.0
+
+# Routing
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set pin_layer_h      M4
+set pin_layer_v      M5
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density    0.62
+set pad_left         1
+set pad_right        1
+set setup_margin_ps  10
+set hold_margin_ps   8
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set cts_sink_cluster  24
+set cts_cluster_diam  40
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_chains      16
+set reg_chain        15
