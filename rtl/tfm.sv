@@ -42,7 +42,6 @@ module tfm #(
 
     localparam int S          = (8 + ENGINES - 1) / ENGINES;
     localparam int REFRESH    = (ENGINES == 4) ? 2 : 4;
-    localparam int LOCAL_BITS = (S > 2) ? 2 : 1;
 
     // ------------------------------------------------------------------
     // Resets
@@ -211,7 +210,7 @@ module tfm #(
     // ------------------------------------------------------------------
 
     logic [ENGINES-1:0]                 pass_request;
-    logic [ENGINES-1:0][LOCAL_BITS-1:0] pass_channel;
+    logic [ENGINES-1:0][1:0]            pass_channel;
     logic [ENGINES-1:0]                 pass_grant;
     logic [ENGINES-1:0][11:0]           pass_number;
     logic [ENGINES-1:0][6:0]            pass_count;
@@ -219,7 +218,7 @@ module tfm #(
     logic [ENGINES-1:0][5:0]            pass_pointer;
     logic [ENGINES-1:0][S-1:0]          oldest_pending;
     logic [ENGINES-1:0]                 wr_valid;
-    logic [ENGINES-1:0][LOCAL_BITS-1:0] wr_bank;
+    logic [ENGINES-1:0][1:0]            wr_bank;
     logic [ENGINES-1:0][7:0]            wr_address;
     logic [ENGINES-1:0][127:0]          wr_data;
     logic [ENGINES-1:0]                 wr_done;
@@ -284,11 +283,6 @@ module tfm #(
 
         logic                clock_enable;
         logic                gated_clk;
-        // The history writer takes only the bits that a local channel
-        // number needs, so the top bit is unread with two channels.
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [1:0]          request_channel;
-        /* verilator lint_on UNUSEDSIGNAL */
         logic [CHANNELS-1:0] pending;
         logic [CHANNELS-1:0] overflow;
 
@@ -311,7 +305,7 @@ module tfm #(
             .strong_only     (strong_only),
             .due             (due[FIRST +: CHANNELS]),
             .pass_request    (pass_request[k]),
-            .pass_channel    (request_channel),
+            .pass_channel    (pass_channel[k]),
             .pass_grant      (pass_grant[k]),
             .pass_number     (pass_number[k]),
             .pass_count      (pass_count[k]),
@@ -319,7 +313,7 @@ module tfm #(
             .pass_pointer    (pass_pointer[k]),
             .oldest_pending  (pending),
             .wr_valid        (wr_valid[k]),
-            .wr_bank         (2'(wr_bank[k])),
+            .wr_bank         (wr_bank[k]),
             .wr_address      (wr_address[k]),
             .wr_data         (wr_data[k]),
             .wr_done         (wr_done[k]),
@@ -341,7 +335,6 @@ module tfm #(
         );
 
         // Local channel numbers and vectors to global positions
-        assign pass_channel[k]   = request_channel[LOCAL_BITS-1:0];
         assign oldest_pending[k] = S'(pending);
         assign overflow_pulse[FIRST +: CHANNELS] = overflow;
     end
