@@ -11,6 +11,7 @@
     "rtl/tfm_ingest.sv",
     "rtl/tfm_stats.sv",
     "rtl/tfm_history.sv",
+    "rtl/tfm_engine_label.sv",
     "rtl/tfm_engine.sv",
     "rtl/tfm_classify.sv",
     "rtl/tfm_regs.sv",
@@ -18,16 +19,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tfm_tb",
-    "files": ["tb/tfm_tb.sv"],
+    "files": [
+      "tb/tfm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -44,9 +67,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tfm_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/Makefile.flow", "sdc": ["constraints/tfm_func.sdc"]},
-  "goal": {"figure": "refresh_cycles_per_symbol", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/Makefile.flow",
+    "sdc": [
+      "constraints/tfm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "refresh_cycles_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
