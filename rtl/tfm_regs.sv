@@ -166,8 +166,6 @@ module tfm_regs #(
     // Configuration registers
     // ------------------------------------------------------------------
 
-    logic [2:0] mean_shift_field;
-
     always_ff @(posedge clk) begin
         if (rst) begin
             enable            <= 8'h00;
@@ -177,7 +175,7 @@ module tfm_regs #(
             strong_only       <= 1'b0;
             floor_rise        <= 8'h04;
             peak_decay        <= 8'h40;
-            mean_shift_field  <= 3'd3;
+            mean_shift        <= 3'd3;
             persist_delta     <= 8'h20;
             persist_count     <= 8'h10;
             impulse_max_rows  <= 8'h02;
@@ -201,7 +199,7 @@ module tfm_regs #(
                 3'd3: begin
                     floor_rise       <= held_write_data[7:0];
                     peak_decay       <= held_write_data[15:8];
-                    mean_shift_field <= held_write_data[18:16];
+                    mean_shift       <= held_write_data[18:16];
                     persist_delta    <= held_write_data[31:24];
                 end
                 3'd4: begin
@@ -223,9 +221,6 @@ module tfm_regs #(
             endcase
         end
     end
-
-    // The field reads back as written, and 0 is applied as 1
-    assign mean_shift = {mean_shift_field[2:1], mean_shift_field[0] | (mean_shift_field[2:1] == 2'd0)};
 
     // ------------------------------------------------------------------
     // Status and counters
@@ -305,7 +300,7 @@ module tfm_regs #(
                     3'd0: read_value = IDENTITY;
                     3'd1: read_value = {24'd0, enable};
                     3'd2: read_value = {7'd0, strong_only, crest_delta, strong_delta, elevated_delta};
-                    3'd3: read_value = {persist_delta, 5'd0, mean_shift_field, peak_decay, floor_rise};
+                    3'd3: read_value = {persist_delta, 5'd0, mean_shift, peak_decay, floor_rise};
                     3'd4: read_value = {24'd0, persist_count};
                     3'd5: read_value = {ingress_max_width, ingress_min_rows, impulse_min_width, impulse_max_rows};
                     3'd6: read_value = {13'd0, erase_enable, min_strong, min_cells};
