@@ -117,17 +117,17 @@ module tfm_tb;
   // Every variable that a clocked process reads before the main block
   // has run carries an initializer, because the random start state also
   // fills the bench's own variables.
-  bit          bench_running = 1'b0;
-  bit          failed        = 1'b0;
-  string       test_name     = "";
-  string       case_folder   = "tests/cases";
-  real         period_ns     = 0.941;
-  longint      period_ps     = 941;
-  longint      core_low_ps   = 470;
-  longint      timeout_cycles = 3000000;
+  bit          bench_running   = 1'b0;
+  bit          failed          = 1'b0;
+  string       test_name       = "";
+  string       case_folder     = "tests/cases";
+  real         period_ns       = 0.941;
+  longint      period_ps       = 941;
+  longint      core_low_ps     = 470;
+  longint      timeout_cycles  = 3000000;
   int          bin_gap_percent = 0;
-  bit          bin_noise     = 1'b0;
-  bit          trace         = 1'b0;
+  bit          bin_noise       = 1'b0;
+  bit          trace           = 1'b0;
 
   logic [63:0] command_mem  [COMMAND_WORDS];
   logic [63:0] expected_mem [EXPECTED_WORDS];
@@ -136,7 +136,6 @@ module tfm_tb;
 
   // Counters
   longint      cycle         = 0;
-  longint      reg_cycle     = 0;
   int          masks_checked = 0;
   int          masks_dropped = 0;
   int          accesses      = 0;
@@ -178,28 +177,28 @@ module tfm_tb;
   logic [31:0] sample_rdata        = '0;
 
   // Bin driver
-  logic [15:0] slot_scene [2][MINISLOTS];
-  logic [2:0]  slot_channel       [2];
-  logic [3:0]  slot_variant       [2];
-  logic [2:0]  slot_change        [2];
-  int          slot_beat_j        [2];
-  int          slot_idle          [2];
-  int          slot_pace          [2];
-  int          slot_reset_cycles  [2];
-  bit          slot_committed     [2];
-  int          bursts_queued      = 0;
-  int          bursts_sent        = 0;
-  bit          driver_active      = 1'b0;
-  bit          driver_started     = 1'b0;
-  int          driver_beat        = 0;
-  int          driver_total       = 0;
-  longint      driver_start_cycle = 0;
-  longint      last_first_beat    = -(longint'(1) << 40);
-  bit          bin_accepted       = 1'b0;
-  bit          presented_final    = 1'b0;
+  logic [15:0] slot_scene          [2][MINISLOTS];
+  logic [2:0]  slot_channel        [2];
+  logic [3:0]  slot_variant        [2];
+  logic [2:0]  slot_change         [2];
+  int          slot_beat_j         [2];
+  int          slot_idle           [2];
+  int          slot_pace           [2];
+  int          slot_reset_cycles   [2];
+  bit          slot_committed      [2];
+  int          bursts_queued       = 0;
+  int          bursts_sent         = 0;
+  bit          driver_active       = 1'b0;
+  bit          driver_started      = 1'b0;
+  int          driver_beat         = 0;
+  int          driver_total        = 0;
+  longint      driver_start_cycle  = 0;
+  longint      last_first_beat     = -(longint'(1) << 40);
+  bit          bin_accepted        = 1'b0;
+  bit          presented_final     = 1'b0;
   bit          presented_committed = 1'b0;
-  logic [2:0]  presented_channel  = '0;
-  int          pace_cycles        = 0;
+  logic [2:0]  presented_channel   = '0;
+  int          pace_cycles         = 0;
 
   // Mask ready pattern
   int          ready_percent = 100;
@@ -211,12 +210,12 @@ module tfm_tb;
   logic [63:0] held_data        = '0;
   logic [2:0]  held_channel     = '0;
   logic        held_last        = 1'b0;
-  int          mask_position    = 0;
-  logic [2:0]  mask_channel_now = '0;
+  int          mask_position     = 0;
+  logic [2:0]  mask_channel_now  = '0;
   logic [11:0] mask_sequence_now = '0;
-  logic [6:0]  mask_new_rows    = '0;
-  int          mask_group       = 0;
-  longint      last_mask_seen   = 0;
+  logic [6:0]  mask_new_rows     = '0;
+  int          mask_group        = 0;
+  longint      last_mask_seen    = 0;
 
   // Enable segments, sequence numbers and commit times by channel
   logic [7:0]  enable_shadow = '0;
@@ -228,12 +227,13 @@ module tfm_tb;
   longint      refresh_max    [16];
 
   // Register master
+  typedef enum int {MASTER_IDLE, MASTER_REQUEST, MASTER_HOLD, MASTER_RELEASE} master_state_t;
   bit          access_pending = 1'b0;
   bit          access_write   = 1'b0;
   logic [11:0] access_address = '0;
   logic [31:0] access_wdata   = '0;
   logic [31:0] access_rdata   = '0;
-  int          master_state   = 0;
+  master_state_t master_state = MASTER_IDLE;
   int          master_wait    = 0;
   int          master_hold    = 0;
   bit          previous_ack   = 1'b0;
@@ -667,8 +667,6 @@ module tfm_tb;
 
   always @(posedge reg_clk) begin
     if (bench_running && !failed) begin
-      reg_cycle++;
-
       // Reset window
       reg_blocked = reg_domain_reset;
       if (!reg_rst_n) begin
@@ -728,7 +726,7 @@ module tfm_tb;
       sample_ack = reg_ack;
       sample_rdata = reg_rdata;
       case (master_state)
-        0: begin
+        MASTER_IDLE: begin
           if (master_wait > 0) begin
             master_wait--;
           end else if (access_pending && !sample_ack) begin
@@ -736,31 +734,31 @@ module tfm_tb;
             reg_write = access_write;
             reg_addr = access_address;
             reg_wdata = access_wdata;
-            master_state = 1;
+            master_state = MASTER_REQUEST;
           end
         end
-        1: begin
+        MASTER_REQUEST: begin
           if (sample_ack) begin
             access_rdata = sample_rdata;
             master_hold = $urandom_range(2);
-            master_state = 2;
+            master_state = MASTER_HOLD;
             master_wait = 0;
           end else if (++master_wait > ACCESS_LIMIT) begin
             fail($sformatf("register access to %h got no acknowledge in %0d reg_clk cycles",
                            access_address, ACCESS_LIMIT));
           end
         end
-        2: begin
+        MASTER_HOLD: begin
           if (master_hold > 0) begin
             master_hold--;
           end else begin
             reg_req = 1'b0;
-            master_state = 3;
+            master_state = MASTER_RELEASE;
           end
         end
         default: begin
           if (!sample_ack) begin
-            master_state = 0;
+            master_state = MASTER_IDLE;
             master_wait = $urandom_range(1);
             accesses++;
             access_pending = 1'b0;
