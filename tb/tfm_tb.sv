@@ -241,7 +241,7 @@ module tfm_tb;
   logic [31:0] previous_rdata = '0;
 
   // ------------------------------------------------------------------
-  // Helpers
+  // Common tasks and functions
   // ------------------------------------------------------------------
 
   task automatic fail(input string reason);
@@ -772,7 +772,7 @@ module tfm_tb;
   end
 
   // ------------------------------------------------------------------
-  // Command helpers
+  // Register access and waits
   // ------------------------------------------------------------------
 
   task automatic register_access(input bit write, input logic [11:0] address,
