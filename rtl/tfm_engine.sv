@@ -69,10 +69,13 @@ module tfm_engine #(
         REQUEST,
         SCAN,
         DRAIN,
-        COMBINE,
+        LOOK,
+        CHILD,
+        PARENT,
         SETTLE,
         HEADER,
         SEEK,
+        CHECK,
         LOAD,
         HOLD,
         FINISH
@@ -104,15 +107,21 @@ module tfm_engine #(
     logic [7:0] step;
     logic [5:0] row;
     logic [5:0] entry;
-    logic       phase;
 
+    // Readout looks up the root of an entry in one clock and acts on it
+    // in the next, which keeps the root lookup out of the state logic
     logic [5:0] allocated;
     logic [5:0] root_label;
-    logic       entry_done;
+    logic [5:0] parent_label;
     logic       entry_root;
+    logic       entry_done;
 
     assign entry_done = entry >= allocated;
-    assign entry_root = root_label == entry;
+
+    always_ff @(posedge gated_clk) begin
+        parent_label <= root_label;
+        entry_root   <= root_label == entry;
+    end
 
     // ------------------------------------------------------------------
     // Pass request
@@ -181,7 +190,21 @@ module tfm_engine #(
     logic count_end;
     logic row_end;
 
-    assign row_end   = state == SCAN && step == LAST_STEP;
+    // Copy of state == SCAN for the many scan decodes and the lookup
+    // select, so that none of them hangs on the state decode
+    logic scanning;
+
+    always_ff @(posedge gated_clk) begin
+        if (rst) begin
+            scanning <= 1'b0;
+        end else if (pass_start) begin
+            scanning <= 1'b1;
+        end else if (scan_end) begin
+            scanning <= 1'b0;
+        end
+    end
+
+    assign row_end   = scanning && step == LAST_STEP;
     assign scan_end  = row_end && row == LAST_ROW;
     assign count_end = step == 8'd2;
 
@@ -207,13 +230,25 @@ module tfm_engine #(
                 end
                 DRAIN: begin
                     if (count_end) begin
-                        state <= COMBINE;
+                        state <= LOOK;
                     end
                 end
-                COMBINE: begin
-                    if (!phase && entry_done) begin
+                LOOK: begin
+                    if (entry_done) begin
                         state <= SETTLE;
+                    end else begin
+                        state <= CHILD;
                     end
+                end
+                CHILD: begin
+                    if (entry_root) begin
+                        state <= LOOK;
+                    end else begin
+                        state <= PARENT;
+                    end
+                end
+                PARENT: begin
+                    state <= LOOK;
                 end
                 SETTLE: begin
                     if (count_end) begin
@@ -228,8 +263,15 @@ module tfm_engine #(
                 SEEK: begin
                     if (entry_done) begin
                         state <= FINISH;
-                    end else if (entry_root) begin
+                    end else begin
+                        state <= CHECK;
+                    end
+                end
+                CHECK: begin
+                    if (entry_root) begin
                         state <= LOAD;
+                    end else begin
+                        state <= SEEK;
                     end
                 end
                 LOAD: begin
@@ -257,7 +299,7 @@ module tfm_engine #(
     always_ff @(posedge gated_clk) begin
         if (pass_start || row_end) begin
             step <= '0;
-        end else if (state == SCAN || state == DRAIN || state == SETTLE) begin
+        end else if (scanning || state == DRAIN || state == SETTLE) begin
             step <= step + 8'd1;
         end else begin
             step <= '0;
@@ -297,7 +339,7 @@ module tfm_engine #(
     logic [7:0]   history_address;
     logic [127:0] history_data;
 
-    assign history_read    = state == SCAN && step[5:0] == 6'd0 && row_full;
+    assign history_read    = scanning && step[5:0] == 6'd0 && row_full;
     assign history_address = {slot, step[7:6]};
 
     // Write from the history writer, held at the tile
@@ -366,7 +408,7 @@ module tfm_engine #(
                 oldest_pending[j] <= 1'b0;
             end else if (pass_start && pass_channel == 2'(j)) begin
                 oldest_pending[j] <= 1'b1;
-            end else if (state == SCAN && row == 6'd0 && step == 8'd192) begin
+            end else if (scanning && row == 6'd0 && step == 8'd192) begin
                 oldest_pending[j] <= 1'b0;
             end
         end
@@ -400,7 +442,7 @@ module tfm_engine #(
     logic [1:0] level;
     logic       cell_foreground;
 
-    assign cell_enable     = state == SCAN && step >= 8'd2 && row_full;
+    assign cell_enable     = scanning && step >= 8'd2 && row_full;
     assign level           = levels[1:0];
     assign cell_foreground = cell_enable && (strong_rule ? level == 2'd2 : level[0] ^ level[1]);
 
@@ -442,11 +484,11 @@ module tfm_engine #(
     logic [27:0] row_buffer_data;
     logic        lookup_valid;
 
-    assign above_read    = state == SCAN
+    assign above_read    = scanning
                         && ((step[1:0] == 2'd1 && step <= 8'd233 && above_full)
                          || (step == 8'd239 && row_full && row != LAST_ROW));
     assign above_address = (step == 8'd239) ? 6'd0 : step[7:2] + 6'd1;
-    assign lookup_valid  = state == SCAN
+    assign lookup_valid  = scanning
                         && ((step <= 8'd238 && above_full) || (step == LAST_STEP && row_full));
 
     always_ff @(posedge gated_clk) begin
@@ -508,7 +550,7 @@ module tfm_engine #(
     // The readout shares the lookup of the scan
     logic [6:0] lookup_entry;
 
-    assign lookup_entry = (state == SCAN) ? above_word[6:0] : {1'b0, entry};
+    assign lookup_entry = scanning ? above_word[6:0] : {1'b0, entry};
 
     tfm_engine_label u_label (
         .clk             (gated_clk),
@@ -560,9 +602,8 @@ module tfm_engine #(
     // Read stage. A scan cell reads its label's entry unless the label is
     // new. Readout reads a child, then its root, which rides the pipeline
     // like a cell with the child's features as its part.
-    logic        combine_child;
     logic        combine_root;
-    logic        seek_read;
+    logic        readout_read;
     logic        feature_read;
     logic [5:0]  feature_read_address;
     // Bits 63:56 of an entry are written 0 and never read
@@ -570,18 +611,17 @@ module tfm_engine #(
     logic [63:0] feature_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign combine_child = state == COMBINE && !phase && !entry_done && !entry_root;
-    assign combine_root  = state == COMBINE && phase;
-    assign seek_read     = state == SEEK && !entry_done && entry_root;
-    assign feature_read  = (label_real && !label_new) || combine_child || combine_root || seek_read;
+    assign combine_root = state == PARENT;
+    assign readout_read = (state == CHILD && !entry_root) || state == PARENT || (state == CHECK && entry_root);
+    assign feature_read = (label_real && !label_new) || readout_read;
 
     always_comb begin
         if (combine_root) begin
-            feature_read_address = root_label;
-        end else if (combine_child || seek_read) begin
-            feature_read_address = entry;
-        end else begin
+            feature_read_address = parent_label;
+        end else if (scanning) begin
             feature_read_address = label;
+        end else begin
+            feature_read_address = entry;
         end
     end
 
@@ -608,7 +648,7 @@ module tfm_engine #(
     always_ff @(posedge gated_clk) begin
         data_new     <= label_new;
         data_combine <= combine_root;
-        data_label   <= combine_root ? root_label : label;
+        data_label   <= combine_root ? parent_label : label;
         data_row     <= cell_row;
         data_column  <= cell_column;
         data_strong  <= cell_strong;
@@ -618,6 +658,8 @@ module tfm_engine #(
     logic         write_update;
     logic         write_new;
     logic [5:0]   write_label;
+    logic         last_update;
+    logic [5:0]   last_label;
     features_type write_part;
     features_type read_entry;
     features_type cell_part;
@@ -647,20 +689,29 @@ module tfm_engine #(
     end
 
     // A read misses the writes of its own edge and of the next one, so
-    // those two are forwarded
-    logic         last_valid;
-    logic [5:0]   last_label;
+    // those two are forwarded. The hits are found one stage early, where
+    // the two writes are still in the write stage and the last register.
+    logic         last_hit;
+    logic         older_hit;
     features_type last_entry;
-    logic         older_valid;
-    logic [5:0]   older_label;
     features_type older_entry;
     features_type base_entry;
     features_type feature_entry;
 
+    always_ff @(posedge gated_clk) begin
+        if (rst) begin
+            last_hit  <= 1'b0;
+            older_hit <= 1'b0;
+        end else begin
+            last_hit  <= write_update && write_label == data_label;
+            older_hit <= last_update && last_label == data_label;
+        end
+    end
+
     always_comb begin
-        if (last_valid && last_label == write_label) begin
+        if (last_hit) begin
             base_entry = last_entry;
-        end else if (older_valid && older_label == write_label) begin
+        end else if (older_hit) begin
             base_entry = older_entry;
         end else begin
             base_entry = read_entry;
@@ -674,18 +725,15 @@ module tfm_engine #(
 
     always_ff @(posedge gated_clk) begin
         if (rst) begin
-            last_valid  <= 1'b0;
-            older_valid <= 1'b0;
+            last_update <= 1'b0;
         end else begin
-            last_valid  <= write_update;
-            older_valid <= last_valid;
+            last_update <= write_update;
         end
     end
 
     always_ff @(posedge gated_clk) begin
         last_label  <= write_label;
         last_entry  <= feature_entry;
-        older_label <= last_label;
         older_entry <= last_entry;
     end
 
@@ -706,24 +754,14 @@ module tfm_engine #(
     // Every allocated child is combined into its root, then the roots are
     // sent in label order
     always_ff @(posedge gated_clk) begin
-        if (state == COMBINE) begin
-            if (phase) begin
-                phase <= 1'b0;
-                entry <= entry + 6'd1;
-            end else if (combine_child) begin
-                phase <= 1'b1;
-            end else if (!entry_done) begin
-                entry <= entry + 6'd1;
-            end
-        end else if (state == SEEK) begin
-            if (!entry_done && !entry_root) begin
-                entry <= entry + 6'd1;
-            end
-        end else if (state == LOAD) begin
-            entry <= entry + 6'd1;
-        end else if (state == DRAIN || state == HEADER) begin
-            phase <= 1'b0;
+        if (state == DRAIN || state == HEADER) begin
             entry <= '0;
+        end else if (state == PARENT || state == LOAD) begin
+            entry <= entry + 6'd1;
+        end else if (state == CHILD && entry_root) begin
+            entry <= entry + 6'd1;
+        end else if (state == CHECK && !entry_root) begin
+            entry <= entry + 6'd1;
         end
     end
 
@@ -745,7 +783,7 @@ module tfm_engine #(
         end
     end
 
-    // A region item is the root entry read in SEEK, held in read_entry
+    // A region item is the root entry read in CHECK, held in read_entry
     // because no other read is made until the item is taken
     assign rd_row_min = read_entry.row_min;
     assign rd_row_max = read_entry.row_max;
