@@ -56,14 +56,15 @@
       "+test=workload",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=backpressure",
-      "+test=framing",
+      "+test=backpressure +bin_gap=20 +bin_noise",
+      "+test=framing +bin_noise",
       "+test=overflow",
       "+test=enable",
       "+test=commit_race",
       "+test=readout",
       "+test=stripes"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tfm_model.py",

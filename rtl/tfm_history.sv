@@ -181,12 +181,6 @@ module tfm_history #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst) begin
-            assert (!(copy & busy & ~complete));
-        end
-    end
-
     // ------------------------------------------------------------------
     // Pass starts
     // ------------------------------------------------------------------

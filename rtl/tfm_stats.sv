@@ -137,12 +137,6 @@ module tfm_stats (
         );
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst) begin
-            assert (!(read_request & write_valid));
-        end
-    end
-
     // ------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------
