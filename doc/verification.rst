@@ -73,7 +73,8 @@ Opcode Name         Fields and action
 0x07   READY        [7:0] percentage of cycles with ``mask_ready`` high (100 always),
                     [31:16] length of each low stretch in cycles (0 for random).
 0x08   DRAIN        [31:0] limit in cycles. Waits until no mask beat has been seen for
-                    20,000 cycles, and fails when the limit passes first.
+                    20,000 cycles, counted from the start of the command, and fails when
+                    the limit passes first.
 0x09   EXPECT       [2:0] channel, [31:16] least number of masks. Fails when fewer
                     masks of the channel have been received and checked.
 0x0A   PACE         [31:0] core_clk cycles from the first beat of one burst to the first
@@ -84,6 +85,12 @@ Opcode Name         Fields and action
                     i core_clk cycles after ``reg_req`` rises. The read must complete
                     with the expected data. The registers hold their reset values
                     afterwards when the core was reset.
+0x0C   SCAN         [15:0] window L in cycles. Sets ``test_mode`` and ``scan_en``,
+                    drives every ``scan_in`` bit 0 for L cycles of ``reg_clk`` and then 1
+                    for L more, and fails unless every ``scan_out`` bit differs between
+                    the ends of the two windows. Then ``test_mode`` and ``scan_en``
+                    return to 0 and both resets are applied at their minimum length, so
+                    the registers hold their reset values afterwards.
 0x0F   END          Ends the run.
 ====== ============ ===================================================================
 
@@ -100,9 +107,12 @@ and the number of new rows ``u`` in bits 6:0. The next 15 words are the
 mask beats 0 to 14, as on ``mask_data``. The file ends with a word of
 0xFF in bits 63:56.
 
-The enable segment of a channel starts at 0 and grows by one at every
-WRITE to ``ENABLE`` that turns the channel's bit from 0 to 1 (the bit reads
-0 after a core reset). The testbench derives ``u`` of a received mask as
+The enable segment of a channel starts at 0 and grows by one when a
+WRITE to ``ENABLE`` that turns the channel's bit from 0 to 1 completes (the
+bit reads 0 after a core reset). A mask belongs to the segment in force at
+its beat 0, so a case drains the channel before it enables it again. The
+first beat of a burst goes out at the later of the command time plus its
+idle field and the previous first beat plus the PACE interval. The testbench derives ``u`` of a received mask as
 ``min(n - n_previous, 64)``, where ``n_previous`` is the sequence number of
 the previous mask of the channel in the same segment, or 0. The model
 writes every key that the pass timing can give.
