@@ -56,7 +56,7 @@ module tfm_engine #(
     localparam int         SPAN          = (8 + ENGINES - 1) / ENGINES;
     localparam logic [2:0] FIRST_CHANNEL = 3'(INDEX * SPAN);
 
-    // A row takes 242 clocks: two lead-in clocks, then columns 0 to 239
+    // A row takes 242 clocks, two lead-in clocks and then columns 0 to 239
     localparam logic [7:0] LAST_STEP  = 8'd241;
     localparam logic [5:0] LAST_ROW   = 6'd63;
 
@@ -154,6 +154,7 @@ module tfm_engine #(
     always_ff @(posedge gated_clk) begin
         if (rst) begin
             pass_request <= 1'b0;
+            pass_channel <= '0;
             last_served  <= 2'(CHANNELS - 1);
         end else if (state == IDLE && |due) begin
             pass_request <= 1'b1;
@@ -306,7 +307,7 @@ module tfm_engine #(
         end
     end
 
-    // Row flags: full when it holds a symbol, new when the symbol is new
+    // A row is full when it holds a symbol and new when its symbol is new
     // in this pass
     logic [7:0] next_row;
 

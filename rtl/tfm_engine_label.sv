@@ -86,9 +86,6 @@ module tfm_engine_label (
     logic       left_real;
     logic       middle_real;
     logic       right_real_next;
-    logic       left_overflow;
-    logic       middle_overflow;
-    logic       right_overflow;
 
     assign left_root   = forward(above_label[0], merge_valid, merge_loser, update_label);
     assign middle_root = forward(above_label[1], merge_valid, merge_loser, update_label);
@@ -97,9 +94,6 @@ module tfm_engine_label (
     assign left_real       = above_foreground[0] && left_root != OVERFLOW;
     assign middle_real     = above_foreground[1] && middle_root != OVERFLOW;
     assign right_real_next = above_foreground[2] && right_root != OVERFLOW;
-    assign left_overflow   = above_foreground[0] && left_root == OVERFLOW;
-    assign middle_overflow = above_foreground[1] && middle_root == OVERFLOW;
-    assign right_overflow  = above_foreground[2] && right_root == OVERFLOW;
 
     always_ff @(posedge clk) begin
         above_label[0] <= middle_root;
@@ -128,7 +122,6 @@ module tfm_engine_label (
 
     // Up-row summary for the next decision
     logic       up_real;
-    logic       up_overflow;
     logic [5:0] up_min;
     logic       up_merge;
     logic [5:0] up_loser;
@@ -137,8 +130,7 @@ module tfm_engine_label (
 
     always_ff @(posedge clk) begin
         up_real     <= left_real || middle_real || right_real_next;
-        up_overflow <= left_overflow || middle_overflow || right_overflow;
-        up_merge    <= !middle_real && left_real && right_real_next && left_root != right_root;
+        up_merge    <= left_real && right_real_next && left_root != right_root;
         up_loser    <= outer_max;
         right_label <= right_root;
         right_real  <= right_real_next;
@@ -163,13 +155,17 @@ module tfm_engine_label (
     // last clock is not yet in right_label, but its winner is the left
     // label. A stale loser there therefore loses to the left label again,
     // and the repeated merge finds no entry to rewrite.
+    //
+    // Label 63 is only given once the free labels have run out, and they
+    // stay out for the pass. A cell without a real neighbor therefore
+    // takes next_free, which is 63 from then on, whether or not it
+    // touches an overflow cell.
     logic [5:0] next_free;
     logic       spare;
     logic       right_below_left;
     logic [5:0] join_label;
     logic       join_merge;
     logic [5:0] join_loser;
-    logic       fresh;
     logic [5:0] start_label;
     logic [5:0] decided_label;
     logic       decided_real;
@@ -183,15 +179,14 @@ module tfm_engine_label (
     assign join_label       = (right_real && right_below_left) ? right_label : label;
     assign join_merge       = right_real && right_label != label;
     assign join_loser       = right_below_left ? label : right_label;
-    assign fresh            = !up_real && !up_overflow && !label_overflow;
-    assign start_label      = up_real ? up_min : (fresh ? next_free : OVERFLOW);
+    assign start_label      = up_real ? up_min : next_free;
 
     assign decided_label = label_real ? join_label : start_label;
-    assign decided_real  = cell_foreground && (label_real || up_real || (fresh && spare));
-    assign decided_new   = cell_foreground && !label_real && fresh && spare;
+    assign decided_real  = cell_foreground && (label_real || up_real || spare);
+    assign decided_new   = cell_foreground && !label_real && !up_real && spare;
     assign decided_merge = cell_foreground && (label_real ? join_merge : up_merge);
     assign decided_loser = label_real ? join_loser : up_loser;
-    assign ran_out       = cell_foreground && !label_real && fresh && !spare;
+    assign ran_out       = cell_foreground && !label_real && !up_real && !spare;
 
     always_ff @(posedge clk) begin
         label       <= decided_label;
