@@ -117,10 +117,10 @@ module tfm_engine #(
     logic       entry_done;
 
     assign entry_done = entry >= allocated;
+    assign entry_root = parent_label == entry;
 
     always_ff @(posedge gated_clk) begin
         parent_label <= root_label;
-        entry_root   <= root_label == entry;
     end
 
     // ------------------------------------------------------------------
