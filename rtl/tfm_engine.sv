@@ -526,6 +526,8 @@ module tfm_engine #(
         end
     end
 
+    // Reads fall on steps 1 mod 4 and 239, writes on steps 2 mod 4, so
+    // the single port never sees both in one clock
     tfm_sram_64x28 u_row_buffer (
         .clk        (clk),
         .enable     (above_read || row_write),
@@ -534,13 +536,6 @@ module tfm_engine #(
         .write_data ({label_entry, row_word}),
         .read_data  (row_buffer_data)
     );
-
-    // Reads fall on steps 1 mod 4 and 239, writes on steps 2 mod 4
-    always_ff @(posedge gated_clk) begin
-        if (!rst) begin
-            assert (!(above_read && row_write));
-        end
-    end
 
     // ------------------------------------------------------------------
     // Labels

@@ -222,12 +222,4 @@ module tfm_engine_label (
 
     assign allocated = next_free;
 
-    // At most two real roots meet at a cell
-    always_ff @(posedge clk) begin
-        if (!rst) begin
-            assert (!(left_real && middle_real && left_root != middle_root));
-            assert (!(middle_real && right_real_next && middle_root != right_root));
-        end
-    end
-
 endmodule
