@@ -29,6 +29,7 @@ OP_DRAIN = 0x08
 OP_EXPECT = 0x09
 OP_PACE = 0x0A
 OP_SWEEP = 0x0B
+OP_SCAN = 0x0C
 OP_END = 0x0F
 
 KEY_TAG = 0xE5
@@ -40,6 +41,7 @@ SWEEP_BOTH = 2
 
 CORE_RESET_MIN = 64
 REG_RESET_MIN = 4
+SCAN_WINDOW = 2048
 DRAIN_LIMIT = 600000
 
 # Rough core clock costs, used for the time estimate and the race schedule
@@ -102,14 +104,33 @@ def span(first, last):
     return range(first, last + 1)
 
 
+# Flat minislots first, then minislots with a peak bin
+SCENE_SEARCH = list(range(1, 256)) + [a | (p << 8) for p in range(2, 256) for a in range(1, p)]
+
+
+def crafted(case, c, m, low, high):
+    """Scene value that puts the power of minislot m of channel c between
+    low and high (in 64ths of a code) above its floor, without a crest."""
+    thresholds = case.model.thresholds()
+    floor, _, peak, _ = case.model.channels[c].stats[m]
+    for value in SCENE_SEARCH:
+        power_code, peak_code = tm.cached_codes(value)
+        if (low <= 64 * power_code - floor <= high
+                and 64 * peak_code < peak + 64 * thresholds.crest_delta):
+            return value
+    raise AssertionError("%s: no scene value puts minislot %d of channel %d %d to %d above its floor"
+                         % (case.name, m, c, low, high))
+
+
 # ------------------------------------------------------------------
 # Case writer
 # ------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, engines, seed=SEED):
+    def __init__(self, name, engines, seed=SEED, change=None):
         self.name = name
-        self.model = tm.Mapper(engines)
+        self.change = change
+        self.model = tm.Mapper(engines, change)
         self.engines = engines
         self.refresh = self.model.refresh
         self.share = self.model.share
@@ -128,6 +149,9 @@ class Case:
         self.guaranteed = [0] * tm.CHANNELS
         self.passes = [0] * tm.CHANNELS
         self.persistent = {c: set() for c in range(tm.CHANNELS)}
+        self.targets = []
+        self.stimulus = []
+        self.reads = []
 
     def engine(self, c):
         return c // self.share
@@ -138,6 +162,8 @@ class Case:
         self.words.append((opcode << 56) | fields)
         self.words.extend(data)
         self.commands += 1
+        self.stimulus.append((opcode, fields & ~0xFFFFFFFF if opcode == OP_READ else fields,
+                              tuple(data)))
 
     def write(self, address, data):
         self.model.write(address, data)
@@ -146,6 +172,7 @@ class Case:
 
     def read(self, address):
         value = self.model.read(address)
+        self.reads.append(value)
         self.emit(OP_READ, (address << 32) | value)
         self.time += REG_ACCESS_CLOCKS
         return value
@@ -158,9 +185,9 @@ class Case:
         self.emit(OP_PACE, clocks)
         self.pace_clocks = clocks
 
-    def ready(self, percent, stretch=0):
-        self.emit(OP_READY, (stretch << 16) | percent)
-        self.ready_low = percent < 100
+    def ready(self, percent, stretch=0, beats=0):
+        self.emit(OP_READY, (stretch << 16) | (beats << 8) | percent)
+        self.ready_low = percent < 100 or beats > 0
 
     def core_reset(self, clocks=CORE_RESET_MIN):
         self.model.core_reset()
@@ -179,6 +206,12 @@ class Case:
         expected = self.model.read(tm.ID)
         self.emit(OP_SWEEP, (kind << 48) | (offsets << 40) | expected)
         self.time += offsets * 400
+
+    def scan(self, window=SCAN_WINDOW):
+        self.model.core_reset()
+        self.emit(OP_SCAN, window)
+        self.time += int(2 * window * REG_CLOCK_RATIO) + CORE_RESET_MIN + 100
+        self.forget_estimates()
 
     def drain(self, settle=3000):
         # The quiet time of a drain can count from a mask beat seen long
@@ -296,6 +329,15 @@ class Case:
         self.write(tm.SHAPE, shape)
         self.write(tm.SELECT, select)
         self.write(tm.ENABLE, enable)
+
+    # ---- rule dependence --------------------------------------------------
+
+    def depends(self, change, c=None, numbers=(), symbol=None):
+        """Results that must differ when the model runs with a rule change:
+        every mask of channel c numbered in numbers, with symbol among its
+        new rows when given, or else some register read."""
+        segment = None if c is None else self.model.channels[c].segment
+        self.targets.append((change, c, segment, tuple(numbers), symbol))
 
     # ---- output ---------------------------------------------------------
 
@@ -454,6 +496,13 @@ def registers(case):
     if case.model.read(tm.ID) != tm.ID_BASE | (engines << 4) | case.refresh:
         raise AssertionError("identification value")
 
+    # scan shift, which leaves both domains reset
+    for address, (_, writable) in tm.CONFIG_REGISTERS.items():
+        case.write(address, 0xA5A5A5A5 & writable)
+    case.scan()
+    for address in (tm.ID, tm.STATUS) + tuple(tm.CONFIG_REGISTERS):
+        case.read(address)
+
 
 def round_of_bursts(case, sceneries, channels, symbol, shapes=None):
     for c in channels:
@@ -546,6 +595,19 @@ def resets(case):
     case.drain()
     case.expect_all()
 
+    # core reset in the middle of a mask: the masks wait at beat 0, and the
+    # reset comes after 7 beats of the first one have been taken
+    case.ready(0)
+    for symbol in range(5, 5 + case.refresh):
+        round_of_bursts(case, sceneries, channels, symbol, traffic_shapes)
+    case.idle(PASS_CLOCKS + READOUT_CLOCKS + MASK_CLOCKS)
+    case.ready(0, beats=7)
+    case.idle(200)
+    case.core_reset(CORE_RESET_MIN)
+    case.ready(100)
+    for address in (tm.ENABLE, tm.MASK_COUNT + 0, tm.STATUS):
+        case.read(address)
+
 
 def backpressure(case):
     rnd = case.rnd
@@ -573,6 +635,29 @@ def backpressure(case):
     case.read(tm.STATUS)
     case.write(tm.OVERRUN_COUNT + second, 0)
     case.read(tm.OVERRUN_COUNT + second)
+
+    # round robin: both channels of the last engine are due when its pass
+    # ends, so the channel served last waits and is then due twice
+    served = (case.engines - 1) * case.share
+    waiting = served + 1
+    case.write(tm.ENABLE, (1 << first) | (1 << second) | (1 << served) | (1 << waiting))
+    case.model.late = {served}
+    for symbol in range(1, R + 1):
+        round_of_bursts(case, sceneries, [served], symbol, traffic_shapes)
+    case.pass_start(served)
+    started = case.time
+    for symbol in range(1, R + 1):
+        round_of_bursts(case, sceneries, [waiting, served], symbol, traffic_shapes)
+    case.pass_start(waiting)
+    case.idle(started + PASS_CLOCKS + DRAIN_MARGIN - case.time)
+    for symbol in range(R + 1, 2 * R + 1):
+        round_of_bursts(case, sceneries, [served], symbol, traffic_shapes)
+    case.pass_start(served)
+    case.drain()
+    for c in (served, waiting):
+        case.read(tm.OVERRUN_COUNT + c)
+        case.read(tm.MASK_COUNT + c)
+    case.read(tm.STATUS)
     case.model.manual = False
     case.model.late = set()
 
@@ -672,8 +757,9 @@ def overflow(case):
     R = case.refresh
     first = 0
     second = case.share
-    sceneries = {c: Scenery(rnd) for c in (first, second)}
-    case.configure(enable=(1 << first) | (1 << second), select=0x00070001)
+    third = min(2 * case.share, tm.CHANNELS - 1)
+    sceneries = {c: Scenery(rnd) for c in (first, second, third)}
+    case.configure(enable=(1 << first) | (1 << second) | (1 << third), select=0x00070001)
     case.opener()
     case.model.manual = True
 
@@ -690,14 +776,16 @@ def overflow(case):
         newest = number == R
         symbol(first, range(0, 125, 2) if newest else ())
         symbol(second, range(0, 199, 2) if newest else ())
+        symbol(third)
     case.pass_start(first)
     case.pass_start(second)
+    case.pass_start(third)
     case.drain()
 
-    # second group: overflow cells in new rows, and cells touching both an
-    # overflow region and a real region
+    # second group: overflow cells in new rows, cells touching both an
+    # overflow region and a real region, and cells right below overflow cells
     symbol(first, (125, 127, 160, 200, 238))
-    symbol(second, impulse=span(20, 140))
+    symbol(second, (170, 171), impulse=span(20, 140))
     symbol(first, (126, 180, 220))
     symbol(second)
     for _ in range(R - 2):
@@ -705,6 +793,12 @@ def overflow(case):
         symbol(second)
     case.pass_start(first)
     case.pass_start(second)
+
+    # exactly 63 regions, then a cell that joins one of them from below
+    # with no real left neighbor
+    for number in range(1, R + 1):
+        symbol(third, range(0, 125, 2) if number == R - 1 else (0,) if number == R else ())
+    case.pass_start(third)
     case.drain()
 
     # third group: nothing new, old regions and overflow cells stay unpainted
@@ -715,10 +809,11 @@ def overflow(case):
     case.pass_start(second)
     case.drain()
 
-    for c in (first, second):
+    for c in (first, second, third):
         case.read(tm.OVERFLOW_COUNT + c)
         case.read(tm.MASK_COUNT + c)
     case.read(tm.STATUS)
+    case.depends(tm.OVERFLOW_ANY_UP)
     case.write(tm.STATUS, 0xFFFF00)
     case.read(tm.STATUS)
     case.write(tm.OVERFLOW_COUNT + first, 1)
@@ -896,7 +991,28 @@ def readout(case):
     case.pass_start(first)
     case.drain()
 
-    for c in (first, second):
+    # regions of exactly min_cells cells on two more engines. A label
+    # written two cells after its last write takes the older forwarded
+    # entry, and the lower row looks up labels inside row buffer words.
+    case.write(tm.SELECT, 0x00070004)
+    exact = (2, 6)
+    case.write(tm.ENABLE, (1 << exact[0]) | (1 << exact[1]))
+    for c in exact:
+        sceneries[c] = Scenery(rnd)
+    upper = (20, 21, 40, 61, 62)
+    lower = (19, 21, 39, 41, 61, 62)
+    for number, columns in enumerate(((), upper, lower, ())):
+        for c in exact:
+            scene = sceneries[c].noise()
+            sceneries[c].cells(scene, columns)
+            case.burst(c, scene)
+        if number % R == R - 1:
+            for c in exact:
+                case.pass_start(c)
+    case.drain()
+    case.depends(tm.COUNT_FLIP, exact[0], range(3, 5), symbol=2)
+
+    for c in (first, second) + exact:
         case.read(tm.MASK_COUNT + c)
         case.read(tm.OVERFLOW_COUNT + c)
     case.expect_all()
@@ -951,6 +1067,62 @@ def stripes(case):
         case.drain()
     case.expect_all()
 
+    # full window on two more engines, back to back: a stripe over all 64
+    # rows, a power exactly on the strong threshold and a peak hold that
+    # decays to just under the decay step
+    window = (second + 1, min(2 * case.share, tm.CHANNELS - 1))
+    column = 30
+    exact, partner = 100, 101
+    held, guard = 180, 181
+    decay = 0xF6
+    symbols = 70
+    sceneries.update({c: Scenery(rnd, steady=range(tm.MINISLOTS)) for c in window})
+    case.configure(enable=(1 << window[0]) | (1 << window[1]), level=0x00504020,
+                   track=0x20030004 | decay << 8, persist=0, select=0x00070102)
+    case.pace(0)
+
+    # The hold of the held minislot decays from one peak to just under the
+    # decay step and saturates at 0 on the next decay, where a second peak
+    # takes over. Two symbols later neither the held minislot nor the guard
+    # beside it, which has an earlier peak of its own, reaches a crest.
+    peak = 64 * tm.cached_codes(1)[1]
+    decays = (peak - 1) // decay
+    if not decay & ~4 < peak - decays * decay < decay:
+        raise AssertionError("%s: peak hold does not end inside the decay step" % case.name)
+    rise = 3
+    under = rise + decays + 1
+    test = under + 2
+    change = test + 3
+
+    for number in range(symbols):
+        if number == change:
+            case.drain()
+            case.write(tm.SHAPE, 0x04401802)
+            case.write(tm.SELECT, 0x00070002)
+        for c in window:
+            scenery = sceneries[c]
+            scene = scenery.noise()
+            if number >= 1:
+                scenery.paint(scene, (column,), ELEVATED)
+            if number == 2:
+                thresholds = case.model.thresholds()
+                strong = 64 * thresholds.strong_delta
+                scene[exact] = crafted(case, c, exact, strong, strong)
+                scene[partner] = crafted(case, c, partner, 64 * thresholds.elevated_delta + 256,
+                                         strong - 256)
+            scene[held] = 1 if number in (rise, under, test) else 0
+            scene[guard] = 1 if number in (under - 10, test) else 0
+            case.burst(c, scene)
+        if number == 2:
+            case.write(tm.LEVEL, 0x0040FF20)
+    case.drain()
+    for c in window:
+        case.read(tm.SYMBOL_COUNT + c)
+        case.depends(tm.STRONG_PLUS_4, c, range(3, change + 1), symbol=2)
+        case.depends(tm.DECAY_WITHOUT_BIT_2, c, range(test + 1, change + 1), symbol=test)
+        case.depends(tm.FIRST_ROW_LOST, c, range(tm.ROWS + 1, symbols + 1))
+    case.expect_all()
+
 
 CASES = [
     ("workload", workload),
@@ -970,6 +1142,32 @@ CASES = [
 # Main
 # ------------------------------------------------------------------
 
+def check_dependence(name, build, engines, case, masks):
+    for change in sorted({target[0] for target in case.targets}):
+        other = Case(name, engines, change=change)
+        build(other)
+        other.end()
+        if other.stimulus != case.stimulus:
+            raise AssertionError("%s: the stimulus depends on the change (%s)" % (name, change))
+        changed = other.model.expected()
+        for kind, c, segment, numbers, symbol in case.targets:
+            if kind != change:
+                continue
+            if c is None:
+                if other.reads == case.reads:
+                    raise AssertionError("%s: no register read depends on the change (%s)"
+                                         % (name, change))
+                continue
+            keys = [key for key in sorted(masks)
+                    if key[:2] == (c, segment) and key[2] in numbers
+                    and (symbol is None or key[2] - key[3] <= symbol < key[2])]
+            same = [key for key in keys if key in changed and changed[key][1] == masks[key][1]]
+            if not keys or same:
+                raise AssertionError("%s: %d of %d masks of channel %d stay the same under the "
+                                     "change (%s), first %r"
+                                     % (name, len(same), len(keys), c, change, same[:1]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the mapper testbench.")
     parser.add_argument("--engines", type=int, default=4, choices=(2, 3, 4))
@@ -988,6 +1186,7 @@ def main():
         build(case)
         case.end()
         masks = case.write_files(args.out)
+        check_dependence(name, build, args.engines, case, masks)
         print(case.summary(masks))
         total += case.time
     print("estimated core clocks in all cases: %d" % total)

@@ -9,6 +9,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import tfm_model as tm
+import cases
 
 DEFAULT_THRESHOLDS = tm.Thresholds(0x00405020, 0x20034004, 0x10)
 DEFAULT_RULES = tm.ClassRules(0x04081802, 0x00070002, 0)
@@ -192,6 +193,69 @@ class Mapper(unittest.TestCase):
             mapper.burst(0, self.scene())
         with self.assertRaises(tm.Undetermined):
             mapper.read(tm.MASK_COUNT)
+
+
+class RuleChanges(unittest.TestCase):
+    def test_strong_threshold_met_exactly(self):
+        # X = 64 * 380 = F + 64 * 80
+        stats = (19200, 19200, 16000, 0)
+        self.assertEqual(tm.update_stats(stats, 380, 200, DEFAULT_THRESHOLDS)[1], 2)
+        changed = tm.update_stats(stats, 380, 200, DEFAULT_THRESHOLDS, tm.STRONG_PLUS_4)
+        self.assertEqual(changed[1], 1)
+
+    def test_hold_inside_the_decay_step(self):
+        thresholds = tm.Thresholds(0x00405020, 0x2003F604, 0x10)
+        stats = (0, 0, 244, 0)
+        self.assertEqual(tm.update_stats(stats, 0, 0, thresholds)[0][2], 0)
+        changed = tm.update_stats(stats, 0, 0, thresholds, tm.DECAY_WITHOUT_BIT_2)
+        self.assertEqual(changed[0][2], 65534)
+
+    def test_first_row_of_a_full_window(self):
+        history = tm.History(0, 1, tm.FIRST_ROW_LOST)
+        column = tuple(2 if c == 5 else 0 for c in range(tm.MINISLOTS))
+        history.symbols = [(column, DEFAULT_RULES)] * 65
+        self.assertEqual(history.labeling(63).regions, [(1, 63, 5, 5, 63, 63)])
+        self.assertEqual(history.labeling(65).regions, [(1, 63, 5, 5, 63, 63)])
+        history.change = None
+        self.assertEqual(history.labeling(64).regions, [(0, 63, 5, 5, 64, 64)])
+
+    def test_count_two_cells_after_the_last_write(self):
+        cells = [(10, 20), (10, 21), (11, 19), (11, 21)]
+        self.assertEqual(tm.label_window(window(cells), 0).regions, [(10, 11, 19, 21, 4, 4)])
+        changed = tm.label_window(window(cells), 0, tm.COUNT_FLIP)
+        self.assertEqual(changed.regions, [(10, 11, 19, 21, 3, 4)])
+
+    def test_overflow_under_a_real_region(self):
+        cells = [(5, c) for c in range(0, 125, 2)] + [(6, 0)]
+        self.assertFalse(tm.label_window(window(cells), 0).overflowed)
+        self.assertTrue(tm.label_window(window(cells), 0, tm.OVERFLOW_ANY_UP).overflowed)
+
+
+def counted_shape(case, columns=((40,), (39, 41))):
+    case.configure(enable=1, select=0x00070004)
+    case.opener()
+    for cells in ((),) + columns:
+        case.burst(0, [60 if c in cells else 6 for c in range(tm.MINISLOTS)])
+    case.depends(tm.COUNT_FLIP, 0, range(3, 4), symbol=2)
+
+
+def no_shape(case):
+    counted_shape(case, ((), ()))
+
+
+class Dependence(unittest.TestCase):
+    def check(self, build):
+        case = cases.Case("dependence", 4)
+        build(case)
+        case.end()
+        cases.check_dependence("dependence", build, 4, case, case.model.expected())
+
+    def test_shape_depends_on_the_count(self):
+        self.check(counted_shape)
+
+    def test_missing_shape_is_reported(self):
+        with self.assertRaises(AssertionError):
+            self.check(no_shape)
 
 
 if __name__ == "__main__":

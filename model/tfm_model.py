@@ -47,6 +47,22 @@ class Undetermined(Exception):
     """A value that depends on pass timing, or on a rule the stimulus must avoid."""
 
 
+# ------------------------------------------------------------------
+# Rule changes
+# ------------------------------------------------------------------
+
+# A change breaks one rule on purpose. The case generator builds a case
+# again with a change and requires its results to differ, which shows
+# that the case depends on the rule.
+STRONG_PLUS_4 = "strong threshold 4/64 higher"
+DECAY_WITHOUT_BIT_2 = "peak hold compared with the decay less its bit 2"
+FIRST_ROW_LOST = "row 0 of a full window read as empty"
+COUNT_FLIP = "cell count bit 0 inverted when a label is written two cells after its last write"
+OVERFLOW_ANY_UP = "overflow counted at a cell without a real left neighbor once all labels are used"
+
+CHANGES = (STRONG_PLUS_4, DECAY_WITHOUT_BIT_2, FIRST_ROW_LOST, COUNT_FLIP, OVERFLOW_ANY_UP)
+
+
 def refresh_symbols(engines):
     return 2 if engines == 4 else 4
 
@@ -124,7 +140,7 @@ def initial_stats(power_code, peak_code):
     return (x, x, 64 * peak_code, 0)
 
 
-def update_stats(stats, power_code, peak_code, thresholds):
+def update_stats(stats, power_code, peak_code, thresholds, change=None):
     """Return the new statistics word and the level of the cell."""
     t = thresholds
     x = 64 * power_code
@@ -134,7 +150,17 @@ def update_stats(stats, power_code, peak_code, thresholds):
     new_floor = min(x, min(floor + t.floor_rise, 0xFFFF))
     new_mean = mean + ((x - mean) >> t.mean_shift)
     new_mean = max(0, min(new_mean, 0xFFFF))
-    new_peak = max(k, max(peak - t.peak_decay, 0))
+    strong = floor + 64 * t.strong_delta
+    crest = peak + 64 * t.crest_delta
+    if change == STRONG_PLUS_4:
+        strong += 4
+    if change == DECAY_WITHOUT_BIT_2:
+        # 16-bit sums as in a datapath, because the wrap is what shows
+        decayed = (peak - t.peak_decay) & 0xFFFF if peak > t.peak_decay & ~4 else 0
+        crest &= 0xFFFF
+    else:
+        decayed = max(peak - t.peak_decay, 0)
+    new_peak = max(k, decayed)
     if new_mean >= new_floor + 64 * t.persist_delta:
         new_count = min(count + 1, 255)
     else:
@@ -142,7 +168,7 @@ def update_stats(stats, power_code, peak_code, thresholds):
 
     if t.persist_count != 0 and new_count >= t.persist_count:
         level = 3
-    elif x >= floor + 64 * t.strong_delta or k >= peak + 64 * t.crest_delta:
+    elif x >= strong or k >= crest:
         level = 2
     elif x >= floor + 64 * t.elevated_delta:
         level = 1
@@ -166,7 +192,7 @@ class Labeling:
         self.persist_columns = persist_columns
 
 
-def label_window(rows, strong_only):
+def label_window(rows, strong_only, change=None):
     """Label a window of 64 rows of 240 levels in raster order."""
     parent = []
     features = []
@@ -185,6 +211,11 @@ def label_window(rows, strong_only):
             level = row[c]
             if level != 2 and (level != 1 or strong_only):
                 continue
+
+            left = current[c - 1] if c > 0 else -1
+            if change == OVERFLOW_ANY_UP and len(parent) == OVERFLOW_LABEL:
+                if left < 0 or left == OVERFLOW_LABEL:
+                    overflowed = True
 
             neighbors = [current[c - 1]] if c > 0 else []
             if r > 0:
@@ -223,6 +254,10 @@ def label_window(rows, strong_only):
                 entry[1] = max(entry[1], r)
                 entry[2] = min(entry[2], c)
                 entry[3] = max(entry[3], c)
+                # a label written two cells back and not one cell back
+                # takes its entry from the older forwarded write
+                if change == COUNT_FLIP and c >= 2 and current[c - 2] == label != current[c - 1]:
+                    entry[4] ^= 1
                 entry[4] += 1
                 entry[5] += level == 2
         previous = current
@@ -347,9 +382,10 @@ class Channel:
 class History:
     """Committed symbols of one channel in one enable segment."""
 
-    def __init__(self, channel, segment):
+    def __init__(self, channel, segment, change=None):
         self.channel = channel
         self.segment = segment
+        self.change = change
         self.symbols = []
         self.labelings = {}
 
@@ -364,7 +400,10 @@ class History:
     def labeling(self, number):
         if number not in self.labelings:
             rules = self.symbols[number - 1][1]
-            self.labelings[number] = label_window(self.window(number), rules.strong_only)
+            rows = self.window(number)
+            if self.change == FIRST_ROW_LOST and number >= ROWS:
+                rows[0] = ZERO_ROW
+            self.labelings[number] = label_window(rows, rules.strong_only, self.change)
         return self.labelings[number]
 
     def mask(self, number, new_rows):
@@ -381,10 +420,13 @@ ZERO_ROW = (0,) * MINISLOTS
 # ------------------------------------------------------------------
 
 class Mapper:
-    def __init__(self, engines=4):
+    def __init__(self, engines=4, change=None):
         if engines not in (2, 3, 4):
             raise ValueError("ENGINES must be 2, 3 or 4")
+        if change is not None and change not in CHANGES:
+            raise ValueError("unknown rule change %r" % (change,))
         self.engines = engines
+        self.change = change
         self.refresh = refresh_symbols(engines)
         self.share = channels_per_engine(engines)
         self.channels = [Channel() for _ in range(CHANNELS)]
@@ -526,7 +568,7 @@ class Mapper:
             channel.active = True
             channel.clear(None)
         if channel.history is None:
-            channel.history = History(c, channel.segment)
+            channel.history = History(c, channel.segment, self.change)
             self.histories.append(channel.history)
 
         if variant == 0:
@@ -544,7 +586,7 @@ class Mapper:
             power_code, peak_code = cached_codes(scene[m])
             if channel.primed:
                 channel.stats[m], levels[m] = update_stats(
-                    channel.stats[m], power_code, peak_code, thresholds)
+                    channel.stats[m], power_code, peak_code, thresholds, self.change)
             else:
                 channel.stats[m] = initial_stats(power_code, peak_code)
 

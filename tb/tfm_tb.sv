@@ -36,6 +36,7 @@ module tfm_tb;
   localparam logic [7:0] OP_EXPECT     = 8'h09;
   localparam logic [7:0] OP_PACE       = 8'h0A;
   localparam logic [7:0] OP_SWEEP      = 8'h0B;
+  localparam logic [7:0] OP_SCAN       = 8'h0C;
   localparam logic [7:0] OP_END        = 8'h0F;
 
   localparam logic [7:0] TAG_KEY       = 8'hE5;
@@ -204,6 +205,11 @@ module tfm_tb;
   int          ready_percent = 100;
   int          ready_stretch = 0;
   int          ready_left    = 0;
+  bit          ready_counted = 1'b0;
+  int          ready_beats   = 0;
+
+  // Scan shift, with the port checks off
+  bit          scan_active   = 1'b0;
 
   // Mask receiver
   bit          hold_pending     = 1'b0;
@@ -419,7 +425,7 @@ module tfm_tb;
         end
       end
 
-      if (core_checks_on) begin
+      if (core_checks_on && !scan_active) begin
         check_core_ports();
       end
 
@@ -436,7 +442,7 @@ module tfm_tb;
       end
 
       // Mask link transfer
-      if (core_checks_on) begin
+      if (core_checks_on && !scan_active) begin
         hold_pending = sample_mask_valid && !mask_ready;
         held_data = sample_mask_data;
         held_channel = sample_mask_channel;
@@ -446,6 +452,9 @@ module tfm_tb;
         end
         if (sample_mask_valid && mask_ready) begin
           receive_mask_beat(sample_mask_data, sample_mask_channel, sample_mask_last);
+          if (ready_counted && ready_beats > 0) begin
+            ready_beats--;
+          end
         end
       end
     end
@@ -571,7 +580,9 @@ module tfm_tb;
 
   task automatic drive_mask_ready();
     int high_mean;
-    if (ready_percent >= 100) begin
+    if (ready_counted) begin
+      mask_ready = (ready_beats > 0);
+    end else if (ready_percent >= 100) begin
       mask_ready = 1'b1;
     end else if (ready_percent <= 0) begin
       mask_ready = 1'b0;
@@ -690,7 +701,7 @@ module tfm_tb;
       end
 
       // Handshake
-      if (reg_checks_on) begin
+      if (reg_checks_on && !scan_active) begin
         if (reg_blocked && sample_ack) begin
           fail("shell reset: reg_ack high while the shell is in reset");
         end
@@ -993,6 +1004,48 @@ module tfm_tb;
     end
   endtask
 
+  // Chains may invert, so each scan_out bit is only required to differ
+  // between the ends of the two windows. The port checks stay off until
+  // both resets have cleared the state that the shift left.
+  task automatic command_scan(input int window);
+    logic [15:0] first_end;
+    if (window == 0) begin
+      fail("SCAN with a window of 0 cycles");
+    end
+    wait_out_of_reset();
+    @(negedge reg_clk);
+    scan_active = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = '0;
+    repeat (window) @(negedge reg_clk);
+    first_end = scan_out;
+    scan_in = '1;
+    repeat (window) @(negedge reg_clk);
+    if ((first_end ^ scan_out) != 16'hFFFF) begin
+      fail($sformatf("SCAN: scan_out %h after %0d cycles of 0 and %h after %0d cycles of 1",
+                     first_end, window, scan_out, window));
+    end
+    if (trace) begin
+      $display("trace %0d: scan_out %h, then %h", cycle, first_end, scan_out);
+    end
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+
+    // Both resets at their minimum lengths
+    @(negedge core_clk);
+    core_reset_delay_ps = 0;
+    core_reset_cycles = CORE_RESET_MIN;
+    @(negedge reg_clk);
+    reg_reset_delay_ps = 0;
+    reg_reset_cycles = REG_RESET_MIN;
+    wait (core_reset_cycles == 0 && reg_reset_cycles == 0);
+    wait_out_of_reset();
+    @(negedge core_clk);
+    scan_active = 1'b0;
+  endtask
+
   task automatic command_drain(input longint limit);
     longint start;
     start = cycle;
@@ -1063,6 +1116,8 @@ module tfm_tb;
         end
         OP_READY: begin
           ready_percent = int'(command[7:0]);
+          ready_beats = int'(command[15:8]);
+          ready_counted = (ready_beats != 0);
           ready_stretch = int'(command[31:16]);
           ready_left = 0;
         end
@@ -1082,6 +1137,9 @@ module tfm_tb;
         end
         OP_SWEEP: begin
           command_sweep(command);
+        end
+        OP_SCAN: begin
+          command_scan(int'(command[15:0]));
         end
         OP_END: begin
           break;
