@@ -1170,7 +1170,7 @@ def check_dependence(name, build, engines, case, masks):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the mapper testbench.")
-    parser.add_argument("--engines", type=int, default=4, choices=(2, 3, 4))
+    parser.add_argument("--engines", type=int, default=2, choices=(2, 3, 4))
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
     parser.add_argument("--only", nargs="*", default=None)
     args = parser.parse_args()

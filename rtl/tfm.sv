@@ -4,7 +4,7 @@
 // ------------------------------------------------------------------
 
 module tfm #(
-    parameter int ENGINES = 4
+    parameter int ENGINES = 2
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -47,6 +47,7 @@ module tfm #(
     // Resets
     // ------------------------------------------------------------------
 
+    logic port_rst;
     logic rst;
     logic reg_rst;
 
@@ -54,8 +55,15 @@ module tfm #(
         .clk       (core_clk),
         .rst_n     (core_rst_n),
         .test_mode (test_mode),
-        .rst       (rst)
+        .rst       (port_rst)
     );
+
+    // The synchronizer output gates only the link outputs. The core logic
+    // takes a registered copy, so that its large load stays off the paths
+    // to the output ports.
+    always_ff @(posedge core_clk) begin
+        rst <= port_rst;
+    end
 
     tfm_reset_sync u_reg_reset (
         .clk       (reg_clk),
@@ -132,6 +140,7 @@ module tfm #(
         .clk           (core_clk),
         .gated_clk     (ingest_clk),
         .rst           (rst),
+        .port_rst      (port_rst),
         .clock_enable  (ingest_clock_enable),
         .bin_valid     (bin_valid),
         .bin_data      (bin_data),
@@ -358,6 +367,7 @@ module tfm #(
     ) u_classify (
         .gated_clk         (classify_clk),
         .rst               (rst),
+        .port_rst          (port_rst),
         .clock_enable      (classify_clock_enable),
         .rd_valid          (rd_valid),
         .rd_ready          (rd_ready),

@@ -8,6 +8,7 @@ module tfm_classify #(
 ) (
     input  logic                      gated_clk,
     input  logic                      rst,
+    input  logic                      port_rst,
     output logic                      clock_enable,
 
     // Readout of the engines
@@ -459,10 +460,10 @@ module tfm_classify #(
 
     // The reset term clears the link in the first clock of a reset,
     // before the registers themselves are reset.
-    assign mask_valid   = beat_valid & ~rst;
-    assign mask_data    = beat_data & {64{~rst}};
-    assign mask_channel = beat_channel & {3{~rst}};
-    assign mask_last    = beat_last & ~rst;
+    assign mask_valid   = beat_valid & ~port_rst;
+    assign mask_data    = beat_data & {64{~port_rst}};
+    assign mask_channel = beat_channel & {3{~port_rst}};
+    assign mask_last    = beat_last & ~port_rst;
 
     // ------------------------------------------------------------------
     // Clock enable

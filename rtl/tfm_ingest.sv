@@ -7,6 +7,7 @@ module tfm_ingest (
     input  logic        clk,
     input  logic        gated_clk,
     input  logic        rst,
+    input  logic        port_rst,
     output logic        clock_enable,
 
     // Bin link
@@ -48,7 +49,7 @@ module tfm_ingest (
     logic [2:0]  beat_channel;
     logic        beat_last;
 
-    assign bin_ready = ready & ~rst;
+    assign bin_ready = ready & ~port_rst;
 
     always_ff @(posedge clk) begin
         if (rst) begin

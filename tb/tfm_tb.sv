@@ -467,7 +467,7 @@ module tfm_tb;
     if (core_blocked && sample_mask_valid) begin
       fail("reset blocking: mask_valid high while the core is in reset");
     end
-    if (core_started && core_free_edges >= 2 && !sample_bin_ready) begin
+    if (core_started && core_free_edges >= 3 && !sample_bin_ready) begin
       fail("bin_ready low while the core is out of reset");
     end
     if (!sample_mask_valid &&
