@@ -50,6 +50,9 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper
 ``tfm_rf_64x64``, ``tfm_clock_gate``, ``tfm_sync``, ``tfm_reset_sync``).
 
 The parameter ``ENGINES`` (2 to 4) sets the number of labeling engines.
+Trial synthesis set it to 2, the count whose size comes nearest the
+estimate of 46,000 cells, so each engine serves four channels and a mask
+refreshes every 4 symbols.
 The number of channels an engine serves is ``S = ceil(8 / ENGINES)``, and
 channel ``c`` is served by engine ``c / S`` (integer division). With four
 engines a mask refreshes every 2 symbols, and with two or three every 4
@@ -276,7 +279,9 @@ rules 2 and 3 give the same label. A pass with exactly 63 regions does not
 overflow. With 8-connectivity at most two different real roots can meet
 at one cell, so at most one merge happens per cell. The decision for a cell
 uses the label of its left neighbor, decided the clock before, which makes
-the left-label loop one cycle by architecture.
+the left-label loop one cycle by architecture. Which of two merging roots
+is kept does not change any output, because features are combined into
+the root at readout and regions are painted in any order.
 
 A pass that overflows sets the engine's channel overflow bit and adds one
 to the channel's overflow counter, once per pass.
@@ -425,7 +430,11 @@ its clock after the pin falls until the second rising edge after the pin
 rises. The port outputs ``bin_ready``, ``mask_valid`` and ``reg_ack`` are
 each the AND of a register and the inverted synchronized reset of their
 domain, so they are low in every clock of the reset and no transfer is
-taken at any edge from the third rising edge after the pin falls. In
+taken at any edge from the third rising edge after the pin falls. In the
+core the synchronizer output drives only this gating, and the logic is
+reset by a registered copy of it, one clock later at both ends, which
+keeps the large reset load off the output paths. ``bin_ready`` therefore
+rises at the fourth rising edge after ``core_rst_n`` rises. In
 ``shift`` mode the synchronizers are bypassed by their pins.
 
 The minimum reset lengths are given below.

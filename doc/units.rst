@@ -12,7 +12,10 @@ TFM Unit Interfaces
 
 Every unit of the core runs on ``core_clk``. Signals named ``clk`` are the
 free-running clock and ``gated_clk`` the unit's gated clock. ``rst`` is
-the synchronized core reset, active high, applied synchronously. A unit
+the registered copy of the synchronized core reset, active high,
+applied synchronously. ``port_rst`` is the synchronizer output itself,
+one clock earlier, and is used only to gate the link outputs of the
+ingest and the classifier. A unit
 with a clock gate drives ``clock_enable``, which must be high in the
 cycle before every edge at which a register on ``gated_clk`` must change,
 and whenever ``rst`` is high. A register on ``gated_clk`` therefore

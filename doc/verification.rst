@@ -15,7 +15,11 @@ specification at the level of bursts, symbols and passes. The case
 generator (``model/cases.py``) writes each test case as two files in
 ``tests/cases``: a command file that the testbench executes, and the
 expected masks that the model computes from the same commands. Both files
-are generated and must not be edited by hand.
+are generated and must not be edited by hand. For some cases the
+generator also builds the case with one model rule changed on purpose (a
+threshold off by one step, a count bit lost) and stops with an error when
+the named masks or register reads come out the same, so that a case which
+loses its sensitivity is noticed.
 
 The testbench (``tb/tfm_tb.sv``) executes the commands against the RTL or
 a netlist, checks every mask that it receives against the expected masks,
@@ -71,7 +75,10 @@ Opcode Name         Fields and action
                     bursts. The following IDLE cycles are part of the case.
 0x06   REG_RESET    [31:0] low time of ``reg_rst_n`` in reg_clk cycles.
 0x07   READY        [7:0] percentage of cycles with ``mask_ready`` high (100 always),
-                    [31:16] length of each low stretch in cycles (0 for random).
+                    [31:16] length of each low stretch in cycles (0 for random),
+                    [15:8] beat count. When the count is not 0, ``mask_ready`` is high
+                    until that many beats have been taken and low until the next READY,
+                    and the other fields are ignored.
 0x08   DRAIN        [31:0] limit in cycles. Waits until no mask beat has been seen for
                     20,000 cycles, counted from the start of the command, and fails when
                     the limit passes first.
@@ -90,7 +97,9 @@ Opcode Name         Fields and action
                     for L more, and fails unless every ``scan_out`` bit differs between
                     the ends of the two windows. Then ``test_mode`` and ``scan_en``
                     return to 0 and both resets are applied at their minimum length, so
-                    the registers hold their reset values afterwards.
+                    the registers hold their reset values afterwards. The port checks
+                    of section 3 are suspended from the start of the shift until both
+                    resets have ended.
 0x0F   END          Ends the run.
 ====== ============ ===================================================================
 
@@ -156,22 +165,28 @@ Run                 Content
                     activity for power.
 ``registers``       Every register, reset values, read and write masks,
                     reserved range 0x800 to 0x8FF and unmapped addresses,
-                    counter clear, W1C, identification register
+                    counter clear, W1C, identification register, the scan-out
+                    toggle and the reset values after it
 ``resets``          Each reset alone in mid-traffic, the first access after
                     each reset, minimum-length resets alone and together from
-                    a random start state, and a reset in each cycle of a
-                    register transfer
+                    a random start state, a reset in each cycle of a register
+                    transfer, and a core reset after 7 beats of a mask
 ``backpressure``    Long and random ``mask_ready`` low stretches, idle gaps
-                    on the bin link, overrun counting
+                    on the bin link, overrun counting, round robin between
+                    due channels of one engine
 ``framing``         Early end, long burst, channel change, disabled channel
 ``overflow``        More than 63 regions in a pass, overflow map painting,
-                    a cell touching an overflow region and a real region
+                    a cell touching an overflow region and a real region,
+                    exactly 63 regions joined from below, cells below
+                    overflow cells
 ``enable``          A channel disabled and enabled again in mid-traffic
 ``commit_race``     A channel's due time swept across each clock of its own
                     commit
 ``readout``         A pass with many regions followed by one with few on the
-                    same engine
+                    same engine, regions of exactly ``min_cells``
 ``stripes``         An impulse row over a persistent stripe, a full-width
-                    impulse row, and an old region that must not be painted
-                    again
+                    impulse row, an old region that must not be painted
+                    again, a 70-symbol full window, a power exactly on the
+                    strong threshold and a peak hold ending inside the decay
+                    step
 =================== =========================================================
