@@ -59,8 +59,10 @@ if {![info exists ::tfm_view_without_drivers]} {
 }
 
 set_load 4 [all_outputs]
-set_load 2 [get_ports bin_ready]
 set_load 5 [get_ports {mask_valid mask_data[*] mask_channel[*] mask_last}]
+if {$tfm_mode eq "func"} {
+    set_load 2 [get_ports bin_ready]
+}
 
 # ------------------------------------------------------------------
 # Port timing
@@ -102,11 +104,24 @@ if {$tfm_mode eq "func"} {
     set test_input_delay  4500
     set test_output_delay 4500
 }
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs  [get_ports [concat {test_mode scan_en} $core_scan_in]]
+set test_outputs [get_ports $core_scan_out]
 set_input_delay  {*}$core_outside -max $test_input_delay  $test_inputs
 set_input_delay  {*}$core_outside -min 0                  $test_inputs
-set_output_delay {*}$core_outside -max $test_output_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0                  [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $test_output_delay $test_outputs
+set_output_delay {*}$core_outside -min 0                  $test_outputs
+
+# Chain 15 holds the reg_clk flops, so its ports count from reg_clk.
+set_input_delay  {*}$reg_outside -max $test_input_delay  [get_ports {scan_in[15]}]
+set_input_delay  {*}$reg_outside -min 0                  [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_outside -max $test_output_delay [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_outside -min 0                  [get_ports {scan_out[15]}]
 
 # ------------------------------------------------------------------
 # Asynchronous inputs

@@ -104,7 +104,7 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
-    -max_utilization 70 -repair_tns 100
+    -max_utilization 90 -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -36,7 +36,7 @@ set before [dict create]
 foreach net [$block getNets] { dict set before [$net getName] 1 }
 
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 2 -max_utilization 75 -repair_tns 100
+repair_timing -setup -hold -setup_margin 0 -hold_margin 2 -max_utilization 92 -repair_tns 100
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

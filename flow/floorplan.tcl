@@ -43,6 +43,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 source $project_root/flow/macros.tcl
 source $project_root/flow/pins.tcl
 
+# The classifier region is sized for the prediction revision. A partial
+# blockage keeps the placer from filling it with other units at base.
+foreach box [dict get $regions classify] {
+    lassign $box x1 y1 x2 y2
+    create_blockage -max_density $classify_max_density -region [list \
+        [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}] \
+        [expr {$x2 + $core_margin}] [expr {$y2 + $core_margin}]]
+}
+
 # ------------------------------------------------------------------
 # Taps and power grid
 # ------------------------------------------------------------------

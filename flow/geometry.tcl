@@ -18,6 +18,7 @@ set features_size   {8.360 28.000}
 
 proc snap_x {x} { expr {round($x / $::site_width) * $::site_width} }
 proc snap_y {y} { expr {round($y / $::row_height) * $::row_height} }
+proc ceil_x {x} { expr {ceil($x / $::site_width - 1e-9) * $::site_width} }
 proc floor_y {y} { expr {floor($y / $::row_height + 1e-9) * $::row_height} }
 
 # ------------------------------------------------------------------
@@ -26,37 +27,42 @@ proc floor_y {y} { expr {floor($y / $::row_height + 1e-9) * $::row_height} }
 
 set band_y       [expr {$south_band_rows * $row_height}]
 set north_height [expr {$core_height - $band_y}]
-set tile_width   [expr {$core_width / $engine_count}]
+set tile_count   4
+set tile_width   [expr {$core_width / $tile_count}]
+if {$engine_count ni {2 4}} { error "the floorplan has tiles for 2 or 4 engines, not $engine_count" }
+set tiles_per_engine [expr {$tile_count / $engine_count}]
 set banks_per_engine [expr {8 / $engine_count}]
 
 # ------------------------------------------------------------------
 # Macro targets: name {x y orientation}
 # ------------------------------------------------------------------
 
-# History bank 2k stands mirrored at the west side of tile k with its pins
-# east, and bank 2k+1 at the east side with its pins west, so that the
-# banks of neighbouring tiles meet on their back edges.
+# Tile t holds the history banks of channels 2t and 2t+1. Bank 2t stands
+# mirrored at the west side with its pins east, bank 2t+1 at the east side
+# with its pins west, so that the banks of neighbouring tiles meet on their
+# back edges. Engine k owns tiles k * tiles_per_engine onwards.
 set macro_target [dict create]
-for {set k 0} {$k < $engine_count} {incr k} {
-    set west [snap_x [expr {$k * $tile_width}]]
-    set east [snap_x [expr {($k + 1) * $tile_width}]]
-    if {$k == $engine_count - 1} { set east $core_width }
+for {set t 0} {$t < $tile_count} {incr t} {
+    set west [snap_x [expr {$t * $tile_width}]]
+    set east [snap_x [expr {($t + 1) * $tile_width}]]
+    if {$t == $tile_count - 1} { set east $core_width }
     set even_x $west
     set odd_x  [expr {$east - [lindex $history_size 0]}]
-    dict set macro_target history/[expr {2 * $k}]     [list $even_x 0.0 MY]
-    dict set macro_target history/[expr {2 * $k + 1}] [list $odd_x  0.0 R0]
+    dict set macro_target history/[expr {2 * $t}]     [list $even_x 0.0 MY]
+    dict set macro_target history/[expr {2 * $t + 1}] [list $odd_x  0.0 R0]
+    dict set tile_channel $t [list [expr {$even_x + [lindex $history_size 0]}] $odd_x]
+}
 
-    set channel_west [expr {$even_x + [lindex $history_size 0]}]
-    set channel_east $odd_x
-    dict set engine_channel $k [list $channel_west $channel_east]
-
-    # Feature table at the north end of the channel, pins west, clear of
-    # the pins of the odd bank by its halo and a routing gap.
+# The feature table of an engine stands at the north end of the channel
+# of its first tile, pins west, clear of the pins of the odd bank by its
+# halo and a routing gap. The row buffer stands just north of the band
+# boundary over the same channel.
+for {set k 0} {$k < $engine_count} {incr k} {
+    lassign [dict get $tile_channel [expr {$k * $tiles_per_engine}]] channel_west channel_east
     set feature_x [snap_x [expr {$channel_east - 4.0 - [lindex $features_size 0]}]]
     set feature_y [floor_y [expr {[lindex $history_size 1] - [lindex $features_size 1]}]]
     dict set macro_target features/$k [list $feature_x $feature_y R0]
 
-    # Row buffer just north of the band boundary, over the channel.
     set middle [expr {($channel_west + $channel_east) / 2.0}]
     set buffer_x [snap_x [expr {$middle - [lindex $row_buffer_size 0] / 2.0}]]
     set buffer_y [expr {$band_y + 4 * $row_height}]
@@ -66,16 +72,17 @@ for {set k 0} {$k < $engine_count} {incr k} {
 # Statistics banks in four facing pairs along the north edge. Channel 2p
 # stands mirrored with its pins east, channel 2p+1 faces it across the
 # pair channel, and the pairs meet on their back edges.
-set pair_width [expr {2 * [lindex $stats_size 0] + $bank_pair_gap}]
 set stats_y [floor_y [expr {$core_height - [lindex $stats_size 1]}]]
+set next_x $ingest_width
 for {set p 0} {$p < 4} {incr p} {
-    set left  [snap_x [expr {$ingest_width + $p * $pair_width}]]
-    set right [snap_x [expr {$left + [lindex $stats_size 0] + $bank_pair_gap}]]
+    set left  [ceil_x $next_x]
+    set right [ceil_x [expr {$left + [lindex $stats_size 0] + $bank_pair_gap}]]
     dict set macro_target stats/[expr {2 * $p}]     [list $left  $stats_y MY]
     dict set macro_target stats/[expr {2 * $p + 1}] [list $right $stats_y R0]
+    set next_x [expr {$right + [lindex $stats_size 0]}]
 }
 set stats_west $ingest_width
-set stats_east [expr {[snap_x [expr {$ingest_width + 3 * $pair_width}]] + $pair_width}]
+set stats_east $next_x
 
 # ------------------------------------------------------------------
 # Unit regions: name {x1 y1 x2 y2} ...
@@ -87,8 +94,12 @@ set stats_east [expr {[snap_x [expr {$ingest_width + 3 * $pair_width}]] + $pair_
 set strip_middle [snap_y [expr {($band_y + $stats_y) / 2.0}]]
 set regions [dict create]
 for {set k 0} {$k < $engine_count} {incr k} {
-    lassign [dict get $engine_channel $k] west east
-    dict set regions engine$k [list [list $west 0.0 $east $band_y]]
+    set boxes {}
+    for {set t [expr {$k * $tiles_per_engine}]} {$t < ($k + 1) * $tiles_per_engine} {incr t} {
+        lassign [dict get $tile_channel $t] west east
+        lappend boxes [list $west 0.0 $east $band_y]
+    }
+    dict set regions engine$k $boxes
 }
 dict set regions ingest   [list [list 0.0 $band_y $ingest_width $core_height]]
 dict set regions stats    [list [list $stats_west $strip_middle $stats_east $core_height]]
@@ -102,9 +113,9 @@ dict set regions classify [list \
 
 # Density limits at the base revision
 set region_limit [dict create \
-    engine0 {0.0 0.65} engine1 {0.0 0.65} engine2 {0.0 0.65} engine3 {0.0 0.65} \
     stats {0.0 0.65} classify {0.0 0.45} ingest {0.0 0.65} writer {0.0 0.65} \
     register {0.0 0.65}]
+for {set k 0} {$k < $engine_count} {incr k} { dict set region_limit engine$k {0.0 0.65} }
 set classify_min_area 2750.0
 
 # ------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # macro_find.tcl
-# Find the 24 macros by master and index
+# Find the SRAM macros by master and index
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # The channel or engine comes from the bracketed indices of the
 # instance path: statistics g_bank[c], history g_engine[k] and g_bank[j]
 # (channel k * banks_per_engine + j), row buffer and features g_engine[k].
+# The counts follow engine_count, and any other count stops the flow.
 proc macro_key {name master} {
     set indices [regexp -all -inline {\[([0-9]+)\\?\]} $name]
     set numbers {}
@@ -36,7 +37,7 @@ proc macro_key {name master} {
     error "unexpected macro master $master"
 }
 
-set expected_count {fakeram_256x64 8 fakeram_256x128 8 fakeram7_64x28 4 fakeregfile_64x64 4}
+set expected_count [list fakeram_256x64 8 fakeram_256x128 8 fakeram7_64x28 $engine_count fakeregfile_64x64 $engine_count]
 set macro_inst [dict create]
 set found_count [dict create]
 foreach inst [$block getInsts] {

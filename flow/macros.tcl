@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # macros.tcl
-# Place the 24 SRAM macros and their pin-edge halos
+# Place the SRAM macros and their pin-edge halos
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -29,18 +29,66 @@ dict for {key target} $macro_target {
 # ------------------------------------------------------------------
 
 # Every fakeram has its pins on the west edge of its LEF, which is the
-# east edge when mirrored. A hard blockage along that edge keeps cells off
-# the pin escape tracks. Back edges abut and carry no halo.
+# east edge when mirrored. Rows are cut back from that edge by the halo,
+# so no cell sits on the pin escape tracks. Back edges abut another bank
+# or the core edge and keep their rows.
+set blocked {}
 dict for {key inst} $macro_inst {
     set box [$inst getBBox]
-    set x1 [expr {[$box xMin] / double($dbu)}]
-    set y1 [expr {[$box yMin] / double($dbu)}]
-    set x2 [expr {[$box xMax] / double($dbu)}]
-    set y2 [expr {[$box yMax] / double($dbu)}]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set halo [expr {round($pin_halo * $dbu)}]
     if {[$inst getOrient] eq "MY"} {
-        set halo [list $x2 $y1 [expr {$x2 + $pin_halo}] $y2]
+        set x2 [expr {$x2 + $halo}]
     } else {
-        set halo [list [expr {$x1 - $pin_halo}] $y1 $x1 $y2]
+        set x1 [expr {$x1 - $halo}]
     }
-    create_blockage -region $halo
+    lappend blocked [list $x1 [$box yMin] $x2 [$box yMax]]
+
+    # The global placer does not see missing rows, so the halo is also
+    # a hard blockage.
+    if {[$inst getOrient] eq "MY"} {
+        set strip [list [$box xMax] [$box yMin] $x2 [$box yMax]]
+    } else {
+        set strip [list $x1 [$box yMin] [$box xMin] [$box yMax]]
+    }
+    create_blockage -region [lmap value $strip { expr {$value / double($dbu)} }]
 }
+set row_count 0
+foreach row [$block getRows] {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set row_x2 [expr {$row_x + [$row getSiteCount] * $site_width}]
+    set row_y2 [expr {$row_y + [$site getHeight]}]
+    set pieces [list [list $row_x $row_x2]]
+    foreach box $blocked {
+        lassign $box bx1 by1 bx2 by2
+        if {$by2 <= $row_y || $by1 >= $row_y2} continue
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece px1 px2
+            if {$bx2 <= $px1 || $bx1 >= $px2} { lappend kept $piece; continue }
+            if {$bx1 > $px1} { lappend kept [list $px1 [expr {$px1 + ($bx1 - $px1) / $site_width * $site_width}]] }
+            if {$bx2 < $px2} {
+                set start [expr {$px1 + (($bx2 - $px1 + $site_width - 1) / $site_width) * $site_width}]
+                if {$start < $px2} { lappend kept [list $start $px2] }
+            }
+        }
+        set pieces $kept
+    }
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list $row_x $row_x2]} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach piece $pieces {
+        lassign $piece px1 px2
+        set sites [expr {($px2 - $px1) / $site_width}]
+        if {$sites < 4} continue
+        odb::dbRow_create $block ${name}_$part $site $px1 $row_y $orient HORIZONTAL $sites $site_width
+        incr part
+        incr row_count
+    }
+}
+puts "macros: rows cut at the macros, $row_count row pieces made"

@@ -28,7 +28,7 @@ foreach port [get_ports *] {
 # where the trunk starts up the channel of engine 0.
 place_pin -pin_name core_clk -layer $pin_layer_v \
     -location [list [expr {$clock_pin_x + $core_margin}] 0.0] \
-    -pin_size {0.064 0.384} -force_to_die_boundary -placed_status
+    -pin_size {0.064 0.384} -force_to_die_boundary
 
 # ------------------------------------------------------------------
 # Interfaces

@@ -16,10 +16,20 @@ source $project_root/flow/scan_swap.tcl
 # Global placement
 # ------------------------------------------------------------------
 
+# Timing-driven placement repeats a virtual rebuffering of every net,
+# which took 14 of the 17 minutes of this stage. Setup is repaired after
+# the stitch instead, so the placer weighs wire length and routability.
 set_placement_padding -global -left $pad_left -right $pad_right
-global_placement -timing_driven -routability_driven -density $place_density \
-    -keep_resize_below_overflow 0 \
+global_placement -routability_driven -density $place_density \
     -pad_left $pad_left -pad_right $pad_right
+
+# The partial blockage over the classifier region has done its work in
+# global placement, and the detailed placer need not see it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # ------------------------------------------------------------------
 # Scan chains
@@ -42,19 +52,19 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode \
 
 repair_tie_fanout -separation 1 [lindex $tie_hi 0]/[lindex $tie_hi 1]
 repair_tie_fanout -separation 1 [lindex $tie_lo 0]/[lindex $tie_lo 1]
-repair_design -max_utilization 70
+repair_design -max_utilization 90
 
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 70 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 90 -repair_tns 100
 
 # ------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------
 
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

@@ -7,6 +7,7 @@
 # TFM_DB naming the database (default build/flow/placed.odb).
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow settings_layout.tcl]
 source $project_root/flow/geometry.tcl
 set db_file [expr {[info exists ::env(TFM_DB)] ? $::env(TFM_DB) : "$build_dir/placed.odb"}]
 if {![file exists $db_file]} {
@@ -107,13 +108,12 @@ if {[catch {source $project_root/flow/macro_find.tcl} message]} {
     item "macros found by master and index" 0 $message
     set macro_inst [dict create]
 } else {
-    item "macros found by master and index" 1 "8 + 8 + 4 + 4"
+    item "macros found by master and index" 1 "8 + 8 + $engine_count + $engine_count"
 }
 
+set row_boxes {}
+foreach row [$block getRows] { lappend row_boxes [box_um [$row getBBox]] }
 set halo_boxes {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} { lappend halo_boxes [box_um [$blockage getBBox]] }
-}
 dict for {key target} $macro_target {
     if {![dict exists $macro_inst $key]} continue
     set inst [dict get $macro_inst $key]
@@ -131,11 +131,11 @@ dict for {key target} $macro_target {
     } else {
         set edge [list [expr {$x1 - $pin_halo}] $y1 $x1 $y2]
     }
-    set covered 0.0
-    foreach box $halo_boxes { set covered [expr {$covered + [overlap $edge $box]}] }
-    set needed [overlap $edge $edge]
-    item "macro $key pin-edge keep-out" [expr {$covered >= 0.99 * $needed}] \
-        [format "%.1f of %.1f um2 covered" $covered $needed]
+    lappend halo_boxes $edge
+    set rowed 0.0
+    foreach box $row_boxes { set rowed [expr {$rowed + [overlap $edge $box]}] }
+    item "macro $key pin-edge keep-out" [expr {$rowed < 1e-6}] \
+        [format "%.2f um halo, %.2f um2 of rows inside" $pin_halo $rowed]
 }
 
 set intruders 0
@@ -165,7 +165,7 @@ lassign $die die_x1 die_y1 die_x2 die_y2
 proc pin_place {bterm} {
     set pins [$bterm getBPins]
     if {![llength $pins]} { return "" }
-    set box [box_um [[lindex [[lindex $pins 0] getBoxes] 0]]]
+    set box [box_um [lindex [[lindex $pins 0] getBoxes] 0]]
     lassign $box x1 y1 x2 y2
     list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
 }
@@ -293,14 +293,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$problem eq "" && ![llength $members]} { set problem "empty" }
 
     # The last flop must not be a synchronizer stage, whose output feeds
-    # one flop alone.
+    # the D pin of one flop alone.
     if {$problem eq "" } {
         set last [lindex $members end]
-        set functional 0
+        set functional {}
         foreach iterm [scan_loads [[$last findITerm QN] getNet]] {
-            if {[$iterm getInst] ne $out_driver} { incr functional }
+            if {[$iterm getInst] ne $out_driver && [[$iterm getMTerm] getName] ne "SI"} { lappend functional $iterm }
         }
-        if {$functional == 1} { set problem "ends on a synchronizer stage [$last getName]" }
+        if {[llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D"} {
+            set problem "ends on a synchronizer stage [$last getName]"
+        }
     }
     item "scan chain $chain ($want)" [expr {$problem eq ""}] "[llength $members] flops $problem"
     if {$chain != $reg_chain} { lappend lengths [llength $members] }
