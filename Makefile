@@ -70,3 +70,31 @@ four-state: $(FOUR_STATE_SIM)
 four-state-selftest: $(FOUR_STATE_SIM)
 	vvp -n $(FOUR_STATE_SIM) +skip_reg_reset | tee $(FOUR_STATE_DIR)/selftest.log
 	grep -q "FOUR-STATE FAIL" $(FOUR_STATE_DIR)/selftest.log
+
+# ------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------
+
+SCAN_DIR    := build/scan
+SCAN_DB     ?= build/flow/placed.odb
+SCAN_REPORT ?= build/flow/reports/scan_chains.txt
+KIT_LIBS     = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)
+SCAN_ARGS    = $$(awk '/^chain/ {printf "+length%d=%d ", $$2, $$6}' $(SCAN_REPORT))
+
+.PHONY: scan-shift scan-shift-selftest
+
+$(SCAN_DIR)/sim: $(SCAN_DB) tb/tfm_scan_tb.v scripts/liberty_cells.py scripts/write_netlist.tcl macros/*.sv
+	mkdir -p $(SCAN_DIR)
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$(SCAN_DIR)/netlist.v openroad -no_init -exit scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1
+	$(PYTHON) scripts/liberty_cells.py --netlist $(SCAN_DIR)/netlist.v --out $(SCAN_DIR)/cells.v $(KIT_LIBS)
+	iverilog -g2012 -o $@ -s tfm_scan_tb tb/tfm_scan_tb.v $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v macros/*.sv
+
+scan-shift: $(SCAN_DIR)/sim
+	test -s $(SCAN_REPORT)
+	vvp -n $(SCAN_DIR)/sim $(SCAN_ARGS) | tee $(SCAN_DIR)/run.log
+	grep -qx "SCAN PASS" $(SCAN_DIR)/run.log
+
+# A chain length one short of the stitched one must fail the check.
+scan-shift-selftest: $(SCAN_DIR)/sim
+	vvp -n $(SCAN_DIR)/sim $$(awk '/^chain/ {printf "+length%d=%d ", $$2, $$6 - ($$2 == 3)}' $(SCAN_REPORT)) | tee $(SCAN_DIR)/selftest.log
+	grep -q "SCAN FAIL" $(SCAN_DIR)/selftest.log

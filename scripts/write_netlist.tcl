@@ -1,0 +1,7 @@
+# ------------------------------------------------------------------
+# write_netlist.tcl
+# Verilog netlist of a database for simulation
+# ------------------------------------------------------------------
+
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
