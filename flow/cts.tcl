@@ -100,12 +100,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set_placement_padding -global -left $pad_left -right $pad_right
-detailed_placement
+# Macros abut each other, so they carry no padding.
+set_placement_padding -masters $macro_masters -left 0 -right 0
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
 repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
     -max_utilization 90 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {2000 400}
+# Padding only spaces cells for routing and is not a legality rule.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 estimate_parasitics -placement

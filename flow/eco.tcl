@@ -37,7 +37,7 @@ foreach net [$block getNets] { dict set before [$net getName] 1 }
 
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin 0 -hold_margin 2 -max_utilization 92 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }

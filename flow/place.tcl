@@ -20,6 +20,8 @@ source $project_root/flow/scan_swap.tcl
 # which took 14 of the 17 minutes of this stage. Setup is repaired after
 # the stitch instead, so the placer weighs wire length and routability.
 set_placement_padding -global -left $pad_left -right $pad_right
+# Macros abut each other, so they carry no padding.
+set_placement_padding -masters $macro_masters -left 0 -right 0
 global_placement -routability_driven -density $place_density \
     -pad_left $pad_left -pad_right $pad_right
 
@@ -66,6 +68,8 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 90 -repair_
 
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
+# Padding only spaces cells for routing and is not a legality rule.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -31,7 +31,7 @@ global_route -start_incremental
 repair_design -max_utilization 90
 repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
     -max_utilization 90 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 
 estimate_parasitics -global_routing

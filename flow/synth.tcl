@@ -112,6 +112,43 @@ foreach lib [concat $map_libs $macro_libs] {
     lappend stat_args -liberty $lib
 }
 tee -o $report_dir/synth_stat.txt stat {*}$stat_args
-tee -q -o $report_dir/synth_stat.json stat -json {*}$stat_args
+
+# Logic cells are counted as sign-off counts them, without buffers and
+# ties. Areas come from the Liberty, since the table rounds large sums.
+set unit_area [dict create]
+foreach lib [concat $map_libs $macro_libs] {
+    set handle [open "|gzip -dcf $lib"]
+    set text [read $handle]
+    close $handle
+    foreach {whole cell area} [regexp -all -inline {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{[^\}]*?area\s*:\s*([0-9.]+)} $text] {
+        dict set unit_area $cell $area
+    }
+}
+set counts [dict create all 0 buffers 0 macros 0 flops 0]
+set areas  [dict create cells 0.0 macros 0.0]
+set handle [open $report_dir/synth_stat.txt]
+foreach line [split [read $handle] \n] {
+    if {![regexp {^\s+([0-9]+)\s+\S+\s+(\S+)$} $line -> count cell]} continue
+    if {![dict exists $unit_area $cell]} continue
+    set area [expr {$count * [dict get $unit_area $cell]}]
+    dict incr counts all $count
+    if {[regexp {^(BUF|TIE)} $cell]} { dict incr counts buffers $count }
+    if {[regexp {^DFF} $cell]} { dict incr counts flops $count }
+    if {[lsearch -exact $macro_masters $cell] >= 0} {
+        dict incr counts macros $count
+        dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } else {
+        dict set areas cells [expr {[dict get $areas cells] + $area}]
+    }
+}
+close $handle
+set logic_cells [expr {[dict get $counts all] - [dict get $counts buffers] - [dict get $counts macros]}]
+set summary [format "synth: %d cells, %d logic cells, %d flip-flops, %d macros, standard-cell area %.0f um2, macro area %.0f um2" \
+    [dict get $counts all] $logic_cells [dict get $counts flops] [dict get $counts macros] \
+    [dict get $areas cells] [dict get $areas macros]]
+puts $summary
+set handle [open $report_dir/synth_summary.txt w]
+puts $handle $summary
+close $handle
 
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

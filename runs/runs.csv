@@ -1,0 +1,6 @@
+run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+place-td,four engines,place (stopped),,,,,,,,timing-driven global placement took 14 of 17 minutes; repair stopped at RSZ-0025 with a macro-inclusive utilization limit
+place-rows,four engines,place (stopped),,,,,,,,DPL-0033: taps and endcaps stood inside the pin-edge blockages
+place-channels,four engines,place (stopped),,,,,,,,DPL-0036: 27 statistics cells in 2 um of rows left in the 5 um pair channels
+place-four,four engines,place,-188.8,-2446.1,,,,9346,55.2,legal after rows cut on pin edges only and 6 um pair channels
+place-two,two engines,place,-194.7,-2071.1,,,,6842,38.9,16 violating endpoints; 15 in tfm_stats (mean_old to write_data) and 1 of -0.2 ps in engine 0
