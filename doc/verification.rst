@@ -17,9 +17,11 @@ generator (``model/cases.py``) writes each test case as two files in
 expected masks that the model computes from the same commands. Both files
 are generated and must not be edited by hand. For some cases the
 generator also builds the case with one model rule changed on purpose (a
-threshold off by one step, a count bit lost) and stops with an error when
-the named masks or register reads come out the same, so that a case which
-loses its sensitivity is noticed.
+threshold off by one step, a count bit lost, a merge that leaves the merge
+table as it was, the lowest due channel served first) and stops with an
+error when the named masks or register reads come out the same, so that a
+case which loses its sensitivity is noticed. The rule changes are listed
+in the model.
 
 The testbench (``tb/tfm_tb.sv``) executes the commands against the RTL or
 a netlist, checks every mask that it receives against the expected masks,
@@ -100,6 +102,10 @@ Opcode Name         Fields and action
                     the registers hold their reset values afterwards. The port checks
                     of section 3 are suspended from the start of the shift until both
                     resets have ended.
+0x0D   CUT          [32] restart only, [31:16] number of masks that core resets have cut
+                    since the last CUT, [3:0] beats taken of the last of them. Fails on
+                    another count or beat number, unless [32] is set. The count then
+                    starts again.
 0x0F   END          Ends the run.
 ====== ============ ===================================================================
 
@@ -170,23 +176,68 @@ Run                 Content
 ``resets``          Each reset alone in mid-traffic, the first access after
                     each reset, minimum-length resets alone and together from
                     a random start state, a reset in each cycle of a register
-                    transfer, and a core reset after 7 beats of a mask
+                    transfer, and a core reset after 7 beats of a mask, which
+                    must cut exactly that mask
 ``backpressure``    Long and random ``mask_ready`` low stretches, idle gaps
                     on the bin link, overrun counting, round robin between
                     due channels of one engine
 ``framing``         Early end, long burst, channel change, disabled channel
 ``overflow``        More than 63 regions in a pass, overflow map painting,
                     a cell touching an overflow region and a real region,
-                    exactly 63 regions joined from below, cells below
-                    overflow cells
-``enable``          A channel disabled and enabled again in mid-traffic
+                    exactly 63 regions joined from below by one row on both
+                    engines, so that every label but 0 loses a merge, cells
+                    below overflow cells
+``enable``          A channel disabled and enabled again in mid-traffic, and on
+                    both engines a window that grows from pass to pass after
+                    an enable, over a bank that still holds more than 63
+                    regions of the earlier enable
 ``commit_race``     A channel's due time swept across each clock of its own
                     commit
 ``readout``         A pass with many regions followed by one with few on the
-                    same engine, regions of exactly ``min_cells``
+                    same engine, regions of exactly ``min_cells``, and on both
+                    engines two segments joined from below, once beside a left
+                    neighbor and once through the row above alone
 ``stripes``         An impulse row over a persistent stripe, a full-width
                     impulse row, an old region that must not be painted
                     again, a 70-symbol full window, a power exactly on the
                     strong threshold and a peak hold ending inside the decay
                     step
 =================== =========================================================
+
+5. Mutants Without a Test
+=========================
+
+Two mutants of the sign-off draw survive every run. They are listed below
+with their effect at the ports and the reason why no test answers them.
+
+=============================== ==================== ===================================================
+Mutant                          Effect at the ports  Reason
+=============================== ==================== ===================================================
+``tfm_engine_label.sv``,        None                 The comparison only decides which of two merging
+bit 1 of ``right_label``                             roots is kept. Every merge rewrites all entries of
+inverted in                                          the loser to the winner, so each region keeps one
+``right_label < label``                              root, also when a stale loser in ``right_label``
+                                                     wins the next merge and the root changes back. The
+                                                     readout combines every label into its root and
+                                                     sends one record for each root. Its length depends
+                                                     only on the numbers of labels and roots, and
+                                                     ``rd_ready`` stays high through a readout, so the
+                                                     order of the roots changes no timing. Painting is
+                                                     free of order. Random windows with many merges gave
+                                                     the same masks against this mutant, while the
+                                                     inverted bit changed the kept root at 14 to 18
+                                                     merges a run.
+``tfm_engine.sv``,              The readout header   ``step`` is no longer cleared after the drain, so
+``state == SETTLE`` stuck at 1  of every pass comes  the settle wait ends only when ``step`` wraps to 2.
+in the logic of ``step``        64 to 252 clocks     The wait is 256 - N clocks instead of 3, with
+                                later                N = 3A - R + 1 for A labels and R roots. Masks and
+                                                     counters stay the same, and the workload's
+                                                     ``refresh_cycles`` rises from 53,756 to 54,741.
+                                                     A later pass start can take one more symbol and
+                                                     masks of the two engines can change order, which
+                                                     the specification allows. It gives no readout
+                                                     latency, and the delay is far inside the throughput
+                                                     goal, so no test derived from it can fail. A test
+                                                     needs an exact readout latency in the
+                                                     specification.
+=============================== ==================== ===================================================

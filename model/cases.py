@@ -30,6 +30,7 @@ OP_EXPECT = 0x09
 OP_PACE = 0x0A
 OP_SWEEP = 0x0B
 OP_SCAN = 0x0C
+OP_CUT = 0x0D
 OP_END = 0x0F
 
 KEY_TAG = 0xE5
@@ -162,8 +163,9 @@ class Case:
         self.words.append((opcode << 56) | fields)
         self.words.extend(data)
         self.commands += 1
-        self.stimulus.append((opcode, fields & ~0xFFFFFFFF if opcode == OP_READ else fields,
-                              tuple(data)))
+        # expected values are results, not stimulus
+        results = {OP_READ: 0xFFFFFFFF, OP_EXPECT: 0xFFFF0000, OP_CUT: 0xFFFF000F}
+        self.stimulus.append((opcode, fields & ~results.get(opcode, 0), tuple(data)))
 
     def write(self, address, data):
         self.model.write(address, data)
@@ -189,8 +191,8 @@ class Case:
         self.emit(OP_READY, (stretch << 16) | (beats << 8) | percent)
         self.ready_low = percent < 100 or beats > 0
 
-    def core_reset(self, clocks=CORE_RESET_MIN):
-        self.model.core_reset()
+    def core_reset(self, clocks=CORE_RESET_MIN, sending=0):
+        self.model.core_reset(sending)
         self.emit(OP_CORE_RESET, clocks)
         self.time += clocks + 8
         self.forget_estimates()
@@ -208,7 +210,7 @@ class Case:
         self.time += offsets * 400
 
     def scan(self, window=SCAN_WINDOW):
-        self.model.core_reset()
+        self.model.scan()
         self.emit(OP_SCAN, window)
         self.time += int(2 * window * REG_CLOCK_RATIO) + CORE_RESET_MIN + 100
         self.forget_estimates()
@@ -245,6 +247,11 @@ class Case:
         self.model.pass_start(c)
         self.passes[c] += 1
 
+    def next_pass(self, engine):
+        c, _ = self.model.next_pass(engine)
+        self.passes[c] += 1
+        return c
+
     def expect(self, c, count=None, sustained=False):
         # A sustained run relies on the throughput goal: every pass starts
         # before its channel is due twice, so 2R symbols give one mask.
@@ -260,6 +267,16 @@ class Case:
         for c in channels:
             if self.guaranteed[c] or sustained:
                 self.expect(c, sustained=sustained)
+
+    def expect_cut(self, restart=False):
+        """Masks cut by core resets since the last CUT, as the bench counts
+        them. A restart only starts the count again."""
+        count, beats = self.model.take_cut()
+        if restart:
+            self.emit(OP_CUT, 1 << 32)
+            return
+        self.reads.append((count, beats))
+        self.emit(OP_CUT, (count << 16) | beats)
 
     def end(self):
         self.emit(OP_END)
@@ -332,12 +349,13 @@ class Case:
 
     # ---- rule dependence --------------------------------------------------
 
-    def depends(self, change, c=None, numbers=(), symbol=None):
+    def depends(self, change, c=None, numbers=(), symbol=None, new_rows=None):
         """Results that must differ when the model runs with a rule change:
         every mask of channel c numbered in numbers, with symbol among its
-        new rows when given, or else some register read."""
+        new rows when given and with exactly new_rows new rows when given,
+        or else some register read."""
         segment = None if c is None else self.model.channels[c].segment
-        self.targets.append((change, c, segment, tuple(numbers), symbol))
+        self.targets.append((change, c, segment, tuple(numbers), symbol, new_rows))
 
     # ---- output ---------------------------------------------------------
 
@@ -502,6 +520,7 @@ def registers(case):
     case.scan()
     for address in (tm.ID, tm.STATUS) + tuple(tm.CONFIG_REGISTERS):
         case.read(address)
+    case.depends(tm.SCAN_KEEPS_STATE)
 
 
 def round_of_bursts(case, sceneries, channels, symbol, shapes=None):
@@ -596,17 +615,21 @@ def resets(case):
     case.expect_all()
 
     # core reset in the middle of a mask: the masks wait at beat 0, and the
-    # reset comes after 7 beats of the first one have been taken
+    # reset comes after 7 beats of the first one have been taken. Earlier
+    # resets may have cut a mask or not, so the count starts here.
+    case.expect_cut(restart=True)
     case.ready(0)
     for symbol in range(5, 5 + case.refresh):
         round_of_bursts(case, sceneries, channels, symbol, traffic_shapes)
     case.idle(PASS_CLOCKS + READOUT_CLOCKS + MASK_CLOCKS)
     case.ready(0, beats=7)
     case.idle(200)
-    case.core_reset(CORE_RESET_MIN)
+    case.core_reset(CORE_RESET_MIN, sending=7)
     case.ready(100)
+    case.expect_cut()
     for address in (tm.ENABLE, tm.MASK_COUNT + 0, tm.STATUS):
         case.read(address)
+    case.depends(tm.MASK_FINISHES)
 
 
 def backpressure(case):
@@ -648,7 +671,7 @@ def backpressure(case):
     started = case.time
     for symbol in range(1, R + 1):
         round_of_bursts(case, sceneries, [waiting, served], symbol, traffic_shapes)
-    case.pass_start(waiting)
+    case.next_pass(case.engine(served))
     case.idle(started + PASS_CLOCKS + DRAIN_MARGIN - case.time)
     for symbol in range(R + 1, 2 * R + 1):
         round_of_bursts(case, sceneries, [served], symbol, traffic_shapes)
@@ -658,6 +681,7 @@ def backpressure(case):
         case.read(tm.OVERRUN_COUNT + c)
         case.read(tm.MASK_COUNT + c)
     case.read(tm.STATUS)
+    case.depends(tm.LOWEST_DUE_FIRST)
     case.model.manual = False
     case.model.late = set()
 
@@ -758,8 +782,9 @@ def overflow(case):
     first = 0
     second = case.share
     third = min(2 * case.share, tm.CHANNELS - 1)
-    sceneries = {c: Scenery(rnd) for c in (first, second, third)}
-    case.configure(enable=(1 << first) | (1 << second) | (1 << third), select=0x00070001)
+    joined = (1, third)
+    sceneries = {c: Scenery(rnd) for c in (first, second) + joined}
+    case.configure(enable=sum(1 << c for c in (first, second) + joined), select=0x00070001)
     case.opener()
     case.model.manual = True
 
@@ -776,10 +801,10 @@ def overflow(case):
         newest = number == R
         symbol(first, range(0, 125, 2) if newest else ())
         symbol(second, range(0, 199, 2) if newest else ())
-        symbol(third)
-    case.pass_start(first)
-    case.pass_start(second)
-    case.pass_start(third)
+        for c in joined:
+            symbol(c)
+    for c in (first, second) + joined:
+        case.pass_start(c)
     case.drain()
 
     # second group: overflow cells in new rows, cells touching both an
@@ -794,11 +819,14 @@ def overflow(case):
     case.pass_start(first)
     case.pass_start(second)
 
-    # exactly 63 regions, then a cell that joins one of them from below
-    # with no real left neighbor
+    # exactly 63 regions, then a row that joins them from below, from a
+    # cell with no real left neighbor. Every label but 0 loses a merge, and
+    # a single cell left apart would paint burst into the impulse.
     for number in range(1, R + 1):
-        symbol(third, range(0, 125, 2) if number == R - 1 else (0,) if number == R else ())
-    case.pass_start(third)
+        for c in joined:
+            symbol(c, range(0, 125, 2) if number == R - 1 else span(0, 124) if number == R else ())
+    for c in joined:
+        case.pass_start(c)
     case.drain()
 
     # third group: nothing new, old regions and overflow cells stay unpainted
@@ -809,11 +837,14 @@ def overflow(case):
     case.pass_start(second)
     case.drain()
 
-    for c in (first, second, third):
+    for c in (first, second) + joined:
         case.read(tm.OVERFLOW_COUNT + c)
         case.read(tm.MASK_COUNT + c)
     case.read(tm.STATUS)
     case.depends(tm.OVERFLOW_ANY_UP)
+    for c in joined:
+        case.depends(tm.MERGE_LOST, c, (2 * R,), new_rows=R)
+    case.depends(tm.OVERFLOW_UNDER_LOST, second, (2 * R,), new_rows=R)
     case.write(tm.STATUS, 0xFFFF00)
     case.read(tm.STATUS)
     case.write(tm.OVERFLOW_COUNT + first, 1)
@@ -874,6 +905,55 @@ def enable(case):
     case.idle(500)
     case.read(tm.SYMBOL_COUNT + target)
     case.drain()
+    case.expect_all()
+
+    # A window that grows from pass to pass after an enable, over a bank
+    # that still holds the symbols of the earlier enable. Those hold more
+    # than 63 regions, which would use up the labels and turn the impulse
+    # of the first pass into overflow if their rows were read, and the
+    # stripe is ingress only with every row of the second pass.
+    renewed = (2, 6)
+    both_renewed = (1 << renewed[0]) | (1 << renewed[1])
+    banked = {c: Scenery(rnd) for c in renewed}
+    pattern = range(0, tm.MINISLOTS, 2)
+    case.model.manual = True
+    case.write(tm.SHAPE, 0x04001802 | (2 * R - 2) << 16)
+    case.write(tm.ENABLE, both_renewed)
+    for number in range(3):
+        for c in renewed:
+            scene = banked[c].noise()
+            if number > 0:
+                banked[c].cells(scene, pattern)
+            case.burst(c, scene)
+        if number + 1 == R:
+            for c in renewed:
+                case.pass_start(c)
+    if R <= 3:
+        case.drain()
+
+    case.write(tm.ENABLE, 0)
+    for c in renewed:
+        case.burst(c, banked[c].noise(), variant=1, beat=0)
+    case.write(tm.ENABLE, both_renewed)
+    stripe = span(100, 103)
+    impulse = span(150, 189)
+    for number in range(2 * R):
+        for c in renewed:
+            scene = banked[c].noise()
+            if number > 0:
+                banked[c].cells(scene, stripe)
+            if number == R - 1:
+                banked[c].cells(scene, impulse)
+            case.burst(c, scene)
+        if number % R == R - 1:
+            for c in renewed:
+                case.pass_start(c)
+    case.drain()
+    for c in renewed:
+        case.read(tm.OVERFLOW_COUNT + c)
+        case.read(tm.MASK_COUNT + c)
+        case.depends(tm.EMPTY_ROWS_READ, c, (R,))
+    case.model.manual = False
     case.expect_all()
 
 
@@ -1001,6 +1081,12 @@ def readout(case):
         sceneries[c] = Scenery(rnd)
     upper = (20, 21, 40, 61, 62)
     lower = (19, 21, 39, 41, 61, 62)
+
+    # Two segments of the upper row joined by the lower row, once beside a
+    # left neighbor (an impulse when merged, a burst part when not) and
+    # once through the up row alone (min_cells reached only when merged)
+    upper += tuple(span(100, 119)) + tuple(span(121, 140)) + (169, 170, 172, 173)
+    lower += tuple(span(100, 140)) + (171,)
     for number, columns in enumerate(((), upper, lower, ())):
         for c in exact:
             scene = sceneries[c].noise()
@@ -1011,6 +1097,8 @@ def readout(case):
                 case.pass_start(c)
     case.drain()
     case.depends(tm.COUNT_FLIP, exact[0], range(3, 5), symbol=2)
+    for c in exact:
+        case.depends(tm.MERGE_LOST, c, range(3, 5), symbol=2)
 
     for c in (first, second) + exact:
         case.read(tm.MASK_COUNT + c)
@@ -1150,7 +1238,7 @@ def check_dependence(name, build, engines, case, masks):
         if other.stimulus != case.stimulus:
             raise AssertionError("%s: the stimulus depends on the change (%s)" % (name, change))
         changed = other.model.expected()
-        for kind, c, segment, numbers, symbol in case.targets:
+        for kind, c, segment, numbers, symbol, new_rows in case.targets:
             if kind != change:
                 continue
             if c is None:
@@ -1160,7 +1248,8 @@ def check_dependence(name, build, engines, case, masks):
                 continue
             keys = [key for key in sorted(masks)
                     if key[:2] == (c, segment) and key[2] in numbers
-                    and (symbol is None or key[2] - key[3] <= symbol < key[2])]
+                    and (symbol is None or key[2] - key[3] <= symbol < key[2])
+                    and (new_rows is None or key[3] == new_rows)]
             same = [key for key in keys if key in changed and changed[key][1] == masks[key][1]]
             if not keys or same:
                 raise AssertionError("%s: %d of %d masks of channel %d stay the same under the "

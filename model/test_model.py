@@ -230,6 +230,69 @@ class RuleChanges(unittest.TestCase):
         self.assertFalse(tm.label_window(window(cells), 0).overflowed)
         self.assertTrue(tm.label_window(window(cells), 0, tm.OVERFLOW_ANY_UP).overflowed)
 
+    def test_merge_left_apart(self):
+        # two segments joined below, beside a left neighbor and through the up row alone
+        cells = [(10, c) for c in (0, 1, 3, 4, 20, 22)] + [(11, c) for c in (0, 1, 2, 3, 4, 21)]
+        self.assertEqual(tm.label_window(window(cells), 0).regions,
+                         [(10, 11, 0, 4, 9, 9), (10, 11, 20, 22, 3, 3)])
+        changed = tm.label_window(window(cells), 0, tm.MERGE_LOST)
+        self.assertEqual(changed.regions, [(10, 11, 0, 4, 7, 7), (10, 10, 3, 4, 2, 2),
+                                           (10, 11, 20, 21, 2, 2), (10, 10, 22, 22, 1, 1)])
+
+    def test_cell_under_an_overflow_cell(self):
+        cells = [(5, c) for c in range(0, 129, 2)] + [(6, 126), (6, 128), (6, 129)]
+        self.assertEqual(tm.label_window(window(cells), 0).overflow_cells,
+                         [(5, 126), (5, 128), (6, 126), (6, 128), (6, 129)])
+        changed = tm.label_window(window(cells), 0, tm.OVERFLOW_UNDER_LOST)
+        self.assertEqual(changed.overflow_cells, [(5, 126), (5, 128), (6, 129)])
+
+    def test_rows_without_a_symbol_read_from_the_bank(self):
+        stripe = tuple(2 if c == 7 else 0 for c in range(tm.MINISLOTS))
+        history = tm.History(0, 2, None, earlier=[stripe] * 3)
+        history.symbols = [(stripe, DEFAULT_RULES)] * 4
+        self.assertEqual(history.labeling(4).regions, [(60, 63, 7, 7, 4, 4)])
+        history = tm.History(0, 2, tm.EMPTY_ROWS_READ, earlier=[stripe] * 3)
+        history.symbols = [(stripe, DEFAULT_RULES)] * 4
+        self.assertEqual(history.labeling(4).regions, [(57, 63, 7, 7, 7, 7)])
+
+
+class Schedule(unittest.TestCase):
+    def mapper(self, change=None):
+        mapper = tm.Mapper(2, change)
+        mapper.write(tm.ENABLE, 0x30)
+        mapper.manual = True
+        mapper.late = {4}
+        mapper.burst(0, [6] * tm.MINISLOTS)
+        return mapper
+
+    def test_round_robin_after_the_channel_served_last(self):
+        for change, chosen in ((None, 5), (tm.LOWEST_DUE_FIRST, 4)):
+            mapper = self.mapper(change)
+            for _ in range(4):
+                mapper.burst(4, [6] * tm.MINISLOTS)
+            self.assertEqual(mapper.next_pass(1)[0], 4)
+            for _ in range(4):
+                mapper.burst(5, [6] * tm.MINISLOTS)
+                mapper.burst(4, [6] * tm.MINISLOTS)
+            self.assertEqual(mapper.next_pass(1)[0], chosen)
+
+    def test_cut_mask_counted(self):
+        mapper = tm.Mapper(2)
+        mapper.core_reset(sending=7)
+        mapper.core_reset(sending=0)
+        self.assertEqual(mapper.take_cut(), (1, 7))
+        self.assertEqual(mapper.take_cut(), (0, 0))
+        mapper = tm.Mapper(2, tm.MASK_FINISHES)
+        mapper.core_reset(sending=7)
+        self.assertEqual(mapper.take_cut(), (0, 0))
+
+    def test_scan_resets_the_registers(self):
+        for change, value in ((None, 0x00405020), (tm.SCAN_KEEPS_STATE, 0x00A5A5A5)):
+            mapper = tm.Mapper(2, change)
+            mapper.write(tm.LEVEL, 0x00A5A5A5)
+            mapper.scan()
+            self.assertEqual(mapper.read(tm.LEVEL), value)
+
 
 def counted_shape(case, columns=((40,), (39, 41))):
     case.configure(enable=1, select=0x00070004)

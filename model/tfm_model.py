@@ -59,8 +59,16 @@ DECAY_WITHOUT_BIT_2 = "peak hold compared with the decay less its bit 2"
 FIRST_ROW_LOST = "row 0 of a full window read as empty"
 COUNT_FLIP = "cell count bit 0 inverted when a label is written two cells after its last write"
 OVERFLOW_ANY_UP = "overflow counted at a cell without a real left neighbor once all labels are used"
+MERGE_LOST = "a merge leaves the merge table as it was"
+OVERFLOW_UNDER_LOST = "a label-63 cell under a label-63 cell left out of the overflow map"
+EMPTY_ROWS_READ = "rows without a symbol of the pass read from the bank"
+LOWEST_DUE_FIRST = "an engine serves its lowest due channel first"
+SCAN_KEEPS_STATE = "a scan shift followed by both resets leaves the registers as they were"
+MASK_FINISHES = "a core reset lets the mask being sent finish"
 
-CHANGES = (STRONG_PLUS_4, DECAY_WITHOUT_BIT_2, FIRST_ROW_LOST, COUNT_FLIP, OVERFLOW_ANY_UP)
+CHANGES = (STRONG_PLUS_4, DECAY_WITHOUT_BIT_2, FIRST_ROW_LOST, COUNT_FLIP, OVERFLOW_ANY_UP,
+           MERGE_LOST, OVERFLOW_UNDER_LOST, EMPTY_ROWS_READ, LOWEST_DUE_FIRST, SCAN_KEEPS_STATE,
+           MASK_FINISHES)
 
 
 def refresh_symbols(engines):
@@ -229,11 +237,11 @@ def label_window(rows, strong_only, change=None):
                     roots.add(root(label))
 
             if roots:
-                if len(roots) > 2:
+                if len(roots) > 2 and change != MERGE_LOST:
                     raise AssertionError("three roots meet at (%d, %d)" % (r, c))
                 label = min(roots)
                 for other in roots:
-                    if other != label:
+                    if other != label and change != MERGE_LOST:
                         parent[other] = label
             elif touches_overflow:
                 label = OVERFLOW_LABEL
@@ -247,7 +255,9 @@ def label_window(rows, strong_only, change=None):
 
             current[c] = label
             if label == OVERFLOW_LABEL:
-                overflow_cells.append((r, c))
+                under = r > 0 and previous[c] == OVERFLOW_LABEL and not roots
+                if not (change == OVERFLOW_UNDER_LOST and under):
+                    overflow_cells.append((r, c))
             else:
                 entry = features[label]
                 entry[0] = min(entry[0], r)
@@ -351,6 +361,7 @@ class Channel:
     def __init__(self):
         self.segment = 0
         self.active = False
+        self.bank = []
         self.stats = [None] * MINISLOTS
         self.counters = {base: 0 for base in COUNTER_BASES}
         self.clear(None)
@@ -382,19 +393,26 @@ class Channel:
 class History:
     """Committed symbols of one channel in one enable segment."""
 
-    def __init__(self, channel, segment, change=None):
+    def __init__(self, channel, segment, change=None, earlier=()):
         self.channel = channel
         self.segment = segment
         self.change = change
         self.symbols = []
         self.labelings = {}
+        # levels in the bank from before the segment, newest last
+        self.earlier = tuple(earlier)
 
     def window(self, number):
         # symbol numbers count from 0, so row r holds list entry number - 64 + r
         rows = []
         for r in range(ROWS):
             index = number - ROWS + r
-            rows.append(self.symbols[index][0] if index >= 0 else ZERO_ROW)
+            if index >= 0:
+                rows.append(self.symbols[index][0])
+            elif self.change == EMPTY_ROWS_READ and -index <= len(self.earlier):
+                rows.append(self.earlier[index])
+            else:
+                rows.append(ZERO_ROW)
         return rows
 
     def labeling(self, number):
@@ -433,18 +451,39 @@ class Mapper:
         self.histories = []
         self.manual = False
         self.late = set()
+        self.cut = 0
+        self.cut_beats = 0
         self.core_reset()
 
     # ---- resets -----------------------------------------------------
 
-    def core_reset(self):
+    def core_reset(self, sending=0):
+        """Reset the core. sending is the number of beats of a mask that
+        the profile manager has taken when the reset comes, 0 for none."""
+        if 0 < sending < MASK_BEATS and self.change != MASK_FINISHES:
+            self.cut += 1
+            self.cut_beats = sending
         self.registers = {address: value for address, (value, _) in CONFIG_REGISTERS.items()}
         for channel in self.channels:
             channel.active = False
+            channel.bank = []
             channel.clear(None)
             channel.reset_counters()
+        self.served = [self._engine_channels(k)[-1] for k in range(self.engines)]
         self.discard = True
         self.quiet = True
+
+    def scan(self):
+        """Scan shift, which the testbench ends with both resets."""
+        if self.change != SCAN_KEEPS_STATE:
+            self.core_reset()
+
+    def take_cut(self):
+        """Masks cut since the last call and the beats of the last one."""
+        value = (self.cut, self.cut_beats if self.cut else 0)
+        self.cut = 0
+        self.cut_beats = 0
+        return value
 
     def drain(self):
         self.quiet = True
@@ -568,7 +607,7 @@ class Mapper:
             channel.active = True
             channel.clear(None)
         if channel.history is None:
-            channel.history = History(c, channel.segment, self.change)
+            channel.history = History(c, channel.segment, self.change, channel.bank)
             self.histories.append(channel.history)
 
         if variant == 0:
@@ -605,6 +644,7 @@ class Mapper:
         channel = self.channels[c]
         was_due = channel.last_known and channel.number - channel.last >= self.refresh
         channel.history.symbols.append((levels, self.class_rules()))
+        channel.bank.append(levels)
         channel.number += 1
         self.quiet = False
 
@@ -617,6 +657,28 @@ class Mapper:
             channel.forget_schedule()
 
     # ---- passes -------------------------------------------------------
+
+    def _engine_channels(self, engine):
+        first = engine * self.share
+        return list(range(first, min(first + self.share, CHANNELS)))
+
+    def _due(self, c):
+        channel = self.channels[c]
+        return channel.active and channel.number - channel.last >= self.refresh
+
+    def next_pass(self, engine):
+        """Start the pass that an idle engine chooses among its due
+        channels: the first in cyclic order after the one served last."""
+        channels = self._engine_channels(engine)
+        due = [c for c in channels if self._due(c)]
+        if not due:
+            raise Undetermined("no channel of engine %d is due" % engine)
+        if self.change == LOWEST_DUE_FIRST:
+            return due[0], self.pass_start(due[0])
+        after = channels.index(self.served[engine]) + 1
+        for c in channels[after:] + channels[:after]:
+            if c in due:
+                return c, self.pass_start(c)
 
     def pass_start(self, c):
         """Record a pass whose start the stimulus makes deterministic."""
@@ -635,6 +697,7 @@ class Mapper:
             channel.status["overflow"] = 1
         channel.count(MASK_COUNT)
         channel.last = number
+        self.served[c // self.share] = c
         return number, new_rows
 
     # ---- expected masks -------------------------------------------------

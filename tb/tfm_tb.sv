@@ -37,6 +37,7 @@ module tfm_tb;
   localparam logic [7:0] OP_PACE       = 8'h0A;
   localparam logic [7:0] OP_SWEEP      = 8'h0B;
   localparam logic [7:0] OP_SCAN       = 8'h0C;
+  localparam logic [7:0] OP_CUT        = 8'h0D;
   localparam logic [7:0] OP_END        = 8'h0F;
 
   localparam logic [7:0] TAG_KEY       = 8'hE5;
@@ -139,6 +140,8 @@ module tfm_tb;
   longint      cycle         = 0;
   int          masks_checked = 0;
   int          masks_dropped = 0;
+  int          masks_cut     = 0;
+  int          cut_beats     = 0;
   int          accesses      = 0;
   int          core_resets   = 0;
   int          reg_resets    = 0;
@@ -417,6 +420,8 @@ module tfm_tb;
       if (core_blocked) begin
         if (mask_position != 0) begin
           masks_dropped++;
+          masks_cut++;
+          cut_beats = mask_position;
         end
         mask_position = 0;
         hold_pending = 1'b0;
@@ -1140,6 +1145,15 @@ module tfm_tb;
         end
         OP_SCAN: begin
           command_scan(int'(command[15:0]));
+        end
+        OP_CUT: begin
+          if (!command[32] && (masks_cut != int'(command[31:16]) ||
+                               (masks_cut != 0 && cut_beats != int'(command[3:0])))) begin
+            fail($sformatf("CUT: %0d masks cut by core resets, the last after %0d beats; expected %0d after %0d",
+                           masks_cut, cut_beats, command[31:16], command[3:0]));
+          end
+          masks_cut = 0;
+          cut_beats = 0;
         end
         OP_END: begin
           break;
