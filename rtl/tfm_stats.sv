@@ -143,7 +143,32 @@ module tfm_stats (
 
     // 2:1 in each pair channel, 4:1 beyond
     logic [55:0] pair_data [4];
-    logic [55:0] old_word;
+    logic [55:0] read_word;
+
+    for (genvar p = 0; p < 4; p++) begin : g_pair
+        assign pair_data[p] = read_channel[0] ? bank_data[2 * p + 1][55:0] : bank_data[2 * p][55:0];
+    end
+
+    assign read_word = pair_data[read_channel[2:1]];
+
+    // Floor, peak hold, the mean difference, the persistence threshold and
+    // the level compares are formed here from the read data, so that the
+    // next stage keeps only the mean update and the persistence count.
+    logic [15:0] read_floor;
+    logic [15:0] read_mean;
+    logic [15:0] read_hold;
+    logic [15:0] floor_raised;
+    logic        floor_follows;
+    logic [15:0] hold_decayed;
+
+    assign read_floor = read_word[15:0];
+    assign read_mean  = read_word[31:16];
+    assign read_hold  = read_word[47:32];
+
+    assign floor_raised  = read_floor + {8'd0, rise_held};
+    assign floor_follows = read_power < floor_raised;
+    assign hold_decayed  = read_hold > {8'd0, decay_held} ? read_hold - {8'd0, decay_held} : 16'd0;
+
     logic        data_valid;
     logic        data_grade;
     logic        data_init;
@@ -153,11 +178,14 @@ module tfm_stats (
     logic [7:0]  data_index;
     logic [15:0] data_power;
     logic [15:0] data_peak;
-    logic [15:0] data_power_persist;
-
-    for (genvar p = 0; p < 4; p++) begin : g_pair
-        assign pair_data[p] = read_channel[0] ? bank_data[2 * p + 1][55:0] : bank_data[2 * p][55:0];
-    end
+    logic [15:0] mean_old;
+    logic [7:0]  count_old;
+    logic [15:0] floor_new;
+    logic [15:0] hold_new;
+    logic [16:0] mean_difference;
+    logic [15:0] persist_threshold;
+    logic        level_strong;
+    logic        level_elevated;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -168,69 +196,46 @@ module tfm_stats (
     end
 
     always_ff @(posedge gated_clk) begin
-        old_word           <= pair_data[read_channel[2:1]];
-        data_grade         <= read_grade;
-        data_init          <= read_init;
-        data_end           <= read_end;
-        data_commit        <= read_commit;
-        data_channel       <= read_channel;
-        data_index         <= read_index;
-        data_power         <= read_power;
-        data_peak          <= read_peak;
-        data_power_persist <= read_power + {2'd0, persist_delta_held, 6'd0};
+        data_grade        <= read_grade;
+        data_init         <= read_init;
+        data_end          <= read_end;
+        data_commit       <= read_commit;
+        data_channel      <= read_channel;
+        data_index        <= read_index;
+        data_power        <= read_power;
+        data_peak         <= read_peak;
+        mean_old          <= read_mean;
+        count_old         <= read_word[55:48];
+        floor_new         <= floor_follows ? read_power : floor_raised;
+        hold_new          <= read_peak > hold_decayed ? read_peak : hold_decayed;
+        mean_difference   <= {1'b0, read_power} - {1'b0, read_mean};
+        persist_threshold <= floor_follows ? read_power + {2'd0, persist_delta_held, 6'd0}
+                                           : read_floor + rise_persist;
+        level_strong      <= read_power >= read_floor + {2'd0, strong_held, 6'd0}
+                           | read_peak >= read_hold + {2'd0, crest_held, 6'd0};
+        level_elevated    <= read_power >= read_floor + {2'd0, elevated_held, 6'd0};
     end
 
     // ------------------------------------------------------------------
     // Update
     // ------------------------------------------------------------------
 
-    logic [15:0] floor_old;
-    logic [15:0] mean_old;
-    logic [15:0] hold_old;
-    logic [7:0]  count_old;
-    logic [15:0] floor_raised;
-    logic        floor_follows;
-    logic [15:0] floor_new;
-    logic [16:0] mean_difference;
     logic [15:0] mean_step;
     logic [15:0] mean_new;
-    logic [15:0] hold_decayed;
-    logic [15:0] hold_new;
-    logic [15:0] persist_threshold;
     logic        persist;
     logic [7:0]  count_next;
     logic [7:0]  count_new;
     logic        count_reached;
-    logic        level_strong;
-    logic        level_elevated;
 
-    assign floor_old = old_word[15:0];
-    assign mean_old  = old_word[31:16];
-    assign hold_old  = old_word[47:32];
-    assign count_old = old_word[55:48];
+    assign mean_step = 16'(signed'(mean_difference) >>> shift_held);
+    assign mean_new  = mean_old + mean_step;
 
-    assign floor_raised  = floor_old + {8'd0, rise_held};
-    assign floor_follows = data_power < floor_raised;
-    assign floor_new     = floor_follows ? data_power : floor_raised;
-
-    assign mean_difference = {1'b0, data_power} - {1'b0, mean_old};
-    assign mean_step       = 16'(signed'(mean_difference) >>> shift_held);
-    assign mean_new        = mean_old + mean_step;
-
-    assign hold_decayed = hold_old > {8'd0, decay_held} ? hold_old - {8'd0, decay_held} : 16'd0;
-    assign hold_new     = data_peak > hold_decayed ? data_peak : hold_decayed;
-
-    // The new floor is either the power or the raised floor, so both
-    // persistence thresholds are formed ahead of the choice.
-    assign persist_threshold = floor_follows ? data_power_persist : floor_old + rise_persist;
-    assign persist           = mean_new >= persist_threshold;
-    assign count_next        = count_old == 8'd255 ? 8'd255 : count_old + 8'd1;
-    assign count_new         = persist ? count_next : 8'd0;
-    assign count_reached     = persist_count_held != 8'd0 & count_next >= persist_count_held;
-
-    assign level_strong   = data_power >= floor_old + {2'd0, strong_held, 6'd0}
-                    | data_peak >= hold_old + {2'd0, crest_held, 6'd0};
-    assign level_elevated = data_power >= floor_old + {2'd0, elevated_held, 6'd0};
+    // The persistence threshold uses the new floor, which is either the
+    // power or the raised floor, so both were formed ahead of the choice.
+    assign persist       = mean_new >= persist_threshold;
+    assign count_next    = count_old == 8'd255 ? 8'd255 : count_old + 8'd1;
+    assign count_new     = persist ? count_next : 8'd0;
+    assign count_reached = persist_count_held != 8'd0 & count_next >= persist_count_held;
 
     logic       update_valid;
     logic       update_grade;
