@@ -225,8 +225,8 @@ inverted in                                          the loser to the winner, so
                                                      order of the roots changes no timing. Painting is
                                                      free of order. Random windows with many merges gave
                                                      the same masks against this mutant, while the
-                                                     inverted bit changed the kept root at 14 to 18
-                                                     merges a run.
+                                                     inverted bit changed the comparison of two
+                                                     different real roots 14 to 18 times a run.
 ``tfm_engine.sv``,              The readout header   ``step`` is no longer cleared after the drain, so
 ``state == SETTLE`` stuck at 1  of every pass comes  the settle wait ends only when ``step`` wraps to 2.
 in the logic of ``step``        64 to 252 clocks     The wait is 256 - N clocks instead of 3, with
@@ -235,9 +235,9 @@ in the logic of ``step``        64 to 252 clocks     The wait is 256 - N clocks 
                                                      ``refresh_cycles`` rises from 53,756 to 54,741.
                                                      A later pass start can take one more symbol and
                                                      masks of the two engines can change order, which
-                                                     the specification allows. It gives no readout
-                                                     latency, and the delay is far inside the throughput
-                                                     goal, so no test derived from it can fail. A test
-                                                     needs an exact readout latency in the
-                                                     specification.
+                                                     the specification allows. The specification gives
+                                                     no readout latency, and the delay is far inside
+                                                     its throughput goal, so no test derived from it
+                                                     can fail on this mutant. A test needs an exact
+                                                     readout latency in the specification.
 =============================== ==================== ===================================================
