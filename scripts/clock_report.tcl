@@ -58,6 +58,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock arrivals of a rising edge at a pin: {clock seconds} at the
+# earliest (min) or latest (max) of its clock paths.
+proc clock_arrival {pin side} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> clock]} continue
+        set time [$path arrival]
+        if {![dict exists $found $clock] || ($side eq "max" ? $time > [dict get $found $clock] : $time < [dict get $found $clock])} {
+            dict set found $clock $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+sta::worst_slack_cmd max
 set failures 0
 set report [open $build_dir/reports/clock_arrivals.txt w]
 foreach clock_name {core_clk reg_clk} {
@@ -65,15 +84,14 @@ foreach clock_name {core_clk reg_clk} {
     set unreached 0
     set macros 0
     foreach pin $sinks {
-        set vertex [lindex [$pin vertices] 0]
-        set late  [sta::vertex_worst_arrival_path_rf $vertex rise max]
-        set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-        if {$late eq "NULL" || $early eq "NULL"} { incr unreached; continue }
-        if {[sta::get_name [$late clock]] ne $clock_name} continue
-        set late_ps  [expr {1e12 * [$late arrival]}]
-        set early_ps [expr {1e12 * [$early arrival]}]
+        set late  [clock_arrival $pin max]
+        set early [clock_arrival $pin min]
+        if {![dict size $late]} { incr unreached; continue }
+        if {![dict exists $late $clock_name] || ![dict exists $early $clock_name]} continue
+        set late_ps  [expr {1e12 * [dict get $late $clock_name]}]
+        set early_ps [expr {1e12 * [dict get $early $clock_name]}]
         lappend arrivals [list [expr {($late_ps + $early_ps) / 2}] $late_ps [get_full_name $pin]]
-        if {[[[$pin instance] cell] name] in $macro_masters} { incr macros }
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} { incr macros }
     }
     if {![llength $arrivals]} {
         puts "FAIL $clock_name reaches no sink"

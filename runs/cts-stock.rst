@@ -1,0 +1,55 @@
+.. ------------------------------------------------------------------
+.. cts-stock.rst
+.. First clock tree from the stock builder
+.. ------------------------------------------------------------------
+
+=====================================
+Run cts-stock: Stock Clock Tree
+=====================================
+
+1. Result
+=========
+
+The placed database of run place-two was given a tree by the stock builder,
+with the SRAM clock pins taken off before the tree and hung on the nearest
+leaf of their own clock afterwards. The tree misses both clock limits, so
+the designed trunk of the clock plan is needed. The figures below come from
+``scripts/clock_report.tcl`` at the slow corner on the placement estimate.
+
+=========== ============= ============ ======= ===================================
+Clock       Insertion     Skew         Sinks   Earliest and latest sink
+=========== ============= ============ ======= ===================================
+core_clk    527.7 ps      240.7 ps     7,278   history bank 6 at 253.4 ps, statistics
+                                               bank 1 at 494.1 ps
+reg_clk     170.8 ps      8.4 ps       83      within the register shell
+=========== ============= ============ ======= ===================================
+
+After the tree and one round of repair, setup at the slow corner was
+-135.5 ps (TNS -1,258.5 ps) and hold -53.0 ps. Hold repair found 3,675
+endpoints, most of them SRAM data inputs, inserted 312 buffers and stopped
+with RSZ-0064.
+
+2. Cause
+========
+
+The builder gave the five clock gates a level of their own and built a
+separate tree below each gated net, so the flops behind a gate reach 430 to
+530 ps while the free flops and the SRAMs hung on free leaves see 250 to
+300 ps. Nothing balances the gated trees against the free one.
+
+3. Next
+=======
+
+The trunk of the clock plan is to be built by script: buffers placed from
+the pin up the channel of tile 0 to the band boundary and east along it,
+taps into each tile channel and north-band region, the clock gates moved
+next to their taps, and clock_tree_synthesis given the tap nets, the gated
+nets included, with -clk_nets. Hold is to be judged again after that, with
+room for about five buffers at each SRAM input.
+
+4. Not checked
+==============
+
+Routing, extracted parasitics and the fast corner were not run on this
+tree. The statistics RTL changed after this run, so its setup figures are
+not those of the current RTL.
