@@ -10,7 +10,9 @@ Run cts-stock: Stock Clock Tree
 1. Result
 =========
 
-The placed database of run place-two was given a tree by the stock builder,
+The placed database of the RTL with the statistics compares in the read
+stage (run place-split, placed at -104.8 ps) was given a tree by the stock
+builder,
 with the SRAM clock pins taken off before the tree and hung on the nearest
 leaf of their own clock afterwards. The tree misses both clock limits, so
 the designed trunk of the clock plan is needed. The figures below come from
@@ -25,9 +27,11 @@ reg_clk     170.8 ps      8.4 ps       83      within the register shell
 =========== ============= ============ ======= ===================================
 
 After the tree and one round of repair, setup at the slow corner was
--135.5 ps (TNS -1,258.5 ps) and hold -53.0 ps. Hold repair found 3,675
-endpoints, most of them SRAM data inputs, inserted 312 buffers and stopped
-with RSZ-0064.
+-184.4 ps (TNS -8,655.3 ps) and hold +6.3 ps. The worst setup path starts
+at statistics bank 1, whose clock pin is the latest sink of the tree, and
+ends at ``u_stats.hold_new``. Hold repair found 3,408 endpoints, most of
+them SRAM data inputs, and inserted 8,788 buffers, which the skew of the
+tree makes necessary.
 
 2. Cause
 ========
@@ -50,6 +54,5 @@ room for about five buffers at each SRAM input.
 4. Not checked
 ==============
 
-Routing, extracted parasitics and the fast corner were not run on this
-tree. The statistics RTL changed after this run, so its setup figures are
-not those of the current RTL.
+Routing and extracted parasitics were not run on this tree, and the hold
+figure rests on the placement estimate.

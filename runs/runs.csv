@@ -4,4 +4,5 @@ place-rows,four engines,place (stopped),,,,,,,,DPL-0033: taps and endcaps stood 
 place-channels,four engines,place (stopped),,,,,,,,DPL-0036: 27 statistics cells in 2 um of rows left in the 5 um pair channels
 place-four,four engines,place,-188.8,-2446.1,,,,9346,55.2,legal after rows cut on pin edges only and 6 um pair channels
 place-two,two engines,place,-194.7,-2071.1,,,,6842,38.9,16 violating endpoints; 15 in tfm_stats (mean_old to write_data) and 1 of -0.2 ps in engine 0
-cts-stock,two engines (statistics update before its split),cts,-135.5,-1258.5,-53.0,,,,,stock tree with SRAM clock pins on leaves: core_clk insertion 527.7 ps and skew 240.7 ps by scripts/clock_report.tcl; 312 hold buffers and RSZ-0064
+place-split,two engines (statistics compares in the read stage),place,-104.8,-2767.5,,,,,,worst path u_stats.read_channel[0] to u_stats.hold_new[5] through the bank multiplexer
+cts-stock,two engines (statistics compares in the read stage),cts,-184.4,-8655.3,6.3,,,,,stock tree with SRAM clock pins on leaves: core_clk insertion 527.7 ps and skew 240.7 ps by scripts/clock_report.tcl; 8788 hold buffers for 3408 endpoints
