@@ -32,9 +32,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-set before [dict create]
-foreach net [$block getNets] { dict set before [$net getName] 1 }
-
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin 0 -hold_margin 2 -max_utilization 92 -repair_tns 100
 detailed_placement -max_displacement {2000 400}
