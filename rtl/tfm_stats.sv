@@ -80,6 +80,7 @@ module tfm_stats (
     logic        read_end;
     logic        read_commit;
     logic [2:0]  read_channel;
+    logic [7:0]  read_select;
     logic [7:0]  read_index;
     logic [15:0] read_power;
     logic [15:0] read_peak;
@@ -98,6 +99,7 @@ module tfm_stats (
         read_end     <= ms_end;
         read_commit  <= ms_commit;
         read_channel <= ms_channel;
+        read_select  <= 8'(1) << ms_channel;
         read_index   <= ms_index;
         read_power   <= {ms_power_code, 6'd0};
         read_peak    <= {ms_peak_code, 6'd0};
@@ -141,15 +143,18 @@ module tfm_stats (
     // Read data
     // ------------------------------------------------------------------
 
-    // 2:1 in each pair channel, 4:1 beyond
+    // 2:1 in each pair channel, 4:1 beyond. The selects are decoded a
+    // clock ahead into one register a bank, which keeps each select's
+    // load to one word of AND gates.
     logic [55:0] pair_data [4];
     logic [55:0] read_word;
 
     for (genvar p = 0; p < 4; p++) begin : g_pair
-        assign pair_data[p] = read_channel[0] ? bank_data[2 * p + 1][55:0] : bank_data[2 * p][55:0];
+        assign pair_data[p] = bank_data[2 * p][55:0] & {56{read_select[2 * p]}}
+                            | bank_data[2 * p + 1][55:0] & {56{read_select[2 * p + 1]}};
     end
 
-    assign read_word = pair_data[read_channel[2:1]];
+    assign read_word = pair_data[0] | pair_data[1] | pair_data[2] | pair_data[3];
 
     // Floor, peak hold, the mean difference, the persistence threshold and
     // the level compares are formed here from the read data, so that the
@@ -181,7 +186,7 @@ module tfm_stats (
     logic [15:0] mean_old;
     logic [7:0]  count_old;
     logic [15:0] floor_new;
-    logic [15:0] hold_new;
+    logic [15:0] hold_kept;
     logic [16:0] mean_difference;
     logic [15:0] persist_threshold;
     logic        level_strong;
@@ -207,7 +212,7 @@ module tfm_stats (
         mean_old          <= read_mean;
         count_old         <= read_word[55:48];
         floor_new         <= floor_follows ? read_power : floor_raised;
-        hold_new          <= read_peak > hold_decayed ? read_peak : hold_decayed;
+        hold_kept         <= hold_decayed;
         mean_difference   <= {1'b0, read_power} - {1'b0, read_mean};
         persist_threshold <= floor_follows ? read_power + {2'd0, persist_delta_held, 6'd0}
                                            : read_floor + rise_persist;
@@ -227,6 +232,9 @@ module tfm_stats (
     logic [7:0]  count_new;
     logic        count_reached;
 
+    logic [15:0] hold_new;
+
+    assign hold_new  = data_peak > hold_kept ? data_peak : hold_kept;
     assign mean_step = 16'(signed'(mean_difference) >>> shift_held);
     assign mean_new  = mean_old + mean_step;
 
