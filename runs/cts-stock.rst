@@ -51,8 +51,14 @@ next to their taps, and clock_tree_synthesis given the tap nets, the gated
 nets included, with -clk_nets. Hold is to be judged again after that, with
 room for about five buffers at each SRAM input.
 
+A global route of this database, before any repair at that stage, had no
+overflow on any layer. The busiest layers were M2 (44% of its tracks) and
+M3 (37%), and the wire length was 577,533 um. With the global-route
+parasitics, setup was -270.6 ps (TNS -16,825.4 ps) and hold -45.5 ps.
+Detailed routing was not started, because setup is far from met.
+
 4. Not checked
 ==============
 
-Routing and extracted parasitics were not run on this tree, and the hold
-figure rests on the placement estimate.
+Detailed routing and extracted parasitics were not run on this tree, and
+the hold figures rest on estimates.
