@@ -7,3 +7,4 @@ place-two,two engines,place,-194.7,-2071.1,,,,6842,38.9,16 violating endpoints; 
 place-split,two engines (statistics compares in the read stage),place,-104.8,-2767.5,,,,,,worst path u_stats.read_channel[0] to u_stats.hold_new[5] through the bank multiplexer
 cts-stock,two engines (statistics compares in the read stage),cts,-184.4,-8655.3,6.3,,,,,stock tree with SRAM clock pins on leaves: core_clk insertion 527.7 ps and skew 240.7 ps by scripts/clock_report.tcl; 8788 hold buffers for 3408 endpoints
 grt-stock,two engines (statistics compares in the read stage),global route,-270.6,-16825.4,-45.5,0,,,,global route of cts-stock with no overflow (M2 44% and M3 37% of tracks used, 577533 um); not routed in detail since setup misses
+place-select,two engines (bank selects one register a bank),place,-34.3,-344.8,,,,,,worst path from the statistics bank 7 macro to u_stats.mean_difference[14]; placed target of -47 ps met
