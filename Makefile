@@ -98,3 +98,23 @@ scan-shift: $(SCAN_DIR)/sim
 scan-shift-selftest: $(SCAN_DIR)/sim
 	vvp -n $(SCAN_DIR)/sim $$(awk '/^chain/ {printf "+length%d=%d ", $$2, $$6 - ($$2 == 3)}' $(SCAN_REPORT)) | tee $(SCAN_DIR)/selftest.log
 	grep -q "SCAN FAIL" $(SCAN_DIR)/selftest.log
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# Every level is rebuilt to GDS, then the sign-off command and the
+# project's own checks run. A failing check stops nothing after it, and
+# the target fails at the end if any of them failed.
+SIGNOFF_CHECKS := four-state four-state-selftest scan-shift scan-shift-selftest \
+                  clock-report vt-share check-floorplan check-floorplan-selftest
+
+.PHONY: signoff
+
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_DB=build/flow/final.odb || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -3,7 +3,7 @@
 # Sign-off configuration of the interference mapper
 # ------------------------------------------------------------------
 
-include = "signoff/tfm.limits.toml"
+include = ["signoff/tfm.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
@@ -69,6 +69,6 @@ reason = "address, write data and read data held stable while the request or ack
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after global placement"
