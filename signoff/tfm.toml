@@ -60,8 +60,8 @@ reason = "four-phase request and acknowledge of the register shell"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.*held*"]
-reason = "address, write data and read data held stable while the request or acknowledge is high"
+from   = ["u_regs.*held*", "u_regs.block"]
+reason = "address, write data and read data held stable while the request or acknowledge is high; u_regs.block names the upper held address bits after synthesis"
 
 # ------------------------------------------------------------------
 # Scan
