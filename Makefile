@@ -22,7 +22,7 @@ bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
