@@ -42,7 +42,7 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: model-test cases function place early check-floorplan
+ci: model-test cases function place early check-floorplan check-history-tiles
 
 clean:
 	rm -rf build/*
@@ -107,7 +107,8 @@ scan-shift-selftest: $(SCAN_DIR)/sim
 # project's own checks run. A failing check stops nothing after it, and
 # the target fails at the end if any of them failed.
 SIGNOFF_CHECKS := four-state four-state-selftest scan-shift scan-shift-selftest \
-                  clock-report vt-share check-floorplan check-floorplan-selftest
+                  clock-report vt-share check-floorplan check-floorplan-selftest \
+                  check-history-tiles check-history-tiles-selftest
 
 .PHONY: signoff
 
@@ -118,3 +119,22 @@ signoff: final
 	    $(MAKE) --no-print-directory $$check SCAN_DB=build/flow/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# History banks and engines
+# ------------------------------------------------------------------
+
+.PHONY: check-history-tiles check-history-tiles-selftest
+
+check-history-tiles: build/flow/placed.odb
+	TFM_DB=build/flow/placed.odb openroad -no_init -exit scripts/check_history_tiles.tcl
+
+# One read-data load of bank 0 moved to another engine must fail.
+check-history-tiles-selftest: build/flow/placed.odb
+	@if TFM_SELFTEST=1 TFM_DB=build/flow/placed.odb openroad -no_init -exit scripts/check_history_tiles.tcl \
+	    > build/flow/history_selftest.log 2>&1; then \
+	    echo "check-history-tiles-selftest: the moved load passed"; exit 1; \
+	else \
+	    grep "^FAIL" build/flow/history_selftest.log; \
+	    echo "check-history-tiles-selftest: the moved load failed as it must"; \
+	fi

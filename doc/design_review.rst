@@ -19,7 +19,7 @@ in ``runs/``.
 ===== ============================================ ======== ============================================ ===============================================
 ID    Failing case                                 Severity Fix                                          Covered by
 ===== ============================================ ======== ============================================ ===============================================
-DR1   Channel-to-engine mapping ``c mod 4`` put    serious  Engine ``c / ceil(8 / ENGINES)``, so each    ``check_floorplan`` item ``history_tiles`` on
+DR1   Channel-to-engine mapping ``c mod 4`` put    serious  Engine ``c / ceil(8 / ENGINES)``, so each    ``check_history_tiles`` on
       the banks of one engine in two tiles, and                 engine's banks stand in its own tile         the placed database, and the congestion map of
       six 128-bit buses crossed tiles                                                                        the first placement
 DR2   A pass starting just after its channel's     serious  Pass start and commit of one channel are     Run ``commit_race``
