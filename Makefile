@@ -42,7 +42,7 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: model-test cases function place early check-floorplan check-history-tiles
+ci: model-test cases four-state function place early check-floorplan check-floorplan-selftest check-history-tiles check-history-tiles-selftest
 
 clean:
 	rm -rf build/*
