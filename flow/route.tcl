@@ -38,12 +38,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+write_db $build_dir/global_route_repaired.odb
 
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 write_db $build_dir/routed.odb

@@ -49,14 +49,21 @@ if {$routed} {
 # Sinks
 # ------------------------------------------------------------------
 
+# The register files' read clock has no timing check, so all_registers
+# misses it. Macro pins are found by their database names, which carry
+# the escapes that get_pins expects.
 set sinks [get_pins -quiet [sta::all_registers -clock_pins]]
+set expected_macro_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach name {clk rclk wclk} {
-        set pin [get_pins -quiet "[string map {\\ \\\\} [$inst getName]]/$name"]
-        if {[llength $pin]} { lappend sinks {*}$pin }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        incr expected_macro_pins
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "NULL" && $pin ne ""} { lappend sinks $pin }
     }
 }
+set sinks [lsort -unique $sinks]
 
 # Clock arrivals of a rising edge at a pin: {clock seconds} at the
 # earliest (min) or latest (max) of its clock paths.
@@ -115,6 +122,10 @@ foreach clock_name {core_clk reg_clk} {
     puts [format "     earliest %6.1f ps at %s" [lindex $earliest 0] [lindex $earliest 2]]
     puts [format "     latest   %6.1f ps at %s" [lindex $latest 0] [lindex $latest 2]]
     if {!$insertion_ok || !$skew_ok} { incr failures }
+    if {$clock_name eq "core_clk" && $macros != $expected_macro_pins} {
+        puts "FAIL $macros of $expected_macro_pins macro clock pins reached"
+        incr failures
+    }
     if {$unreached && $clock_name eq "core_clk"} {
         puts "FAIL $unreached sinks have no clock arrival"
         incr failures
