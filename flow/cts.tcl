@@ -32,9 +32,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 # ------------------------------------------------------------------
 
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_sink_cluster \
-    -sink_clustering_max_diameter $cts_cluster_diam -balance_levels -repair_clock_nets
+source $project_root/flow/clock_trunk.tcl
 
 # ------------------------------------------------------------------
 # SRAM clock pins onto the leaves
@@ -56,6 +54,8 @@ proc clock_leaves {root} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            # A clock gate's input is no leaf: the SRAMs stay ungated.
+            if {[string match ICG* $master]} continue
             if {[regexp {^(BUF|INV|CKINV)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend queue $output }
@@ -68,6 +68,10 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven
+# from the net above the nearest leaf buffer. The pin then sees the same
+# number of stages as the registers of that leaf, without loading it.
+set macro_index 0
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     set root [$block findNet $root_name]
@@ -81,13 +85,18 @@ foreach entry $macro_clock_pins {
         lassign [[$driver getInst] getLocation] dx dy
         set distance [expr {abs($dx - $px) + abs($dy - $py)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set best [[[$driver getInst] findITerm A] getNet]
             set best_distance $distance
         }
     }
     if {$best eq ""} { set best $root }
-    $iterm connect $best
+    set leaf [clock_stage clock_macro_$macro_index BUFx8_ASAP7_75t_L \
+        [expr {$px / double($dbu) - $core_margin}] [expr {$py / double($dbu) - $core_margin}] $best]
+    $iterm connect $leaf
+    incr macro_index
 }
+
+source $project_root/flow/clock_balance.tcl
 
 # ------------------------------------------------------------------
 # Timing repair

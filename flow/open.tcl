@@ -50,4 +50,7 @@ set_dont_use $dont_use_lib_cells
 if {![info exists open_sdc]} {
     set open_sdc $flow_sdc
 }
+# Warnings of names that match nothing are kept for the placement checks.
+utl::teeStringBegin
 read_sdc $open_sdc
+set sdc_unmatched [lsearch -all -inline -regexp [split [utl::teeStringEnd] "\n"] {not found}]

@@ -79,4 +79,14 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
     -digits 1 > $build_dir/reports/place_paths.txt
 report_design_area
 
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+global_connect
+source $project_root/flow/place_checks.tcl
+if {[llength $place_failures]} {
+    write_db $build_dir/placed_failed.odb
+    exit 1
+}
 write_db $build_dir/placed.odb

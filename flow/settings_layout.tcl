@@ -46,8 +46,16 @@ set hold_margin_ps   8
 # Clock tree
 # ------------------------------------------------------------------
 
-set cts_sink_cluster  24
-set cts_cluster_diam  40
+set cts_sink_cluster  12
+set cts_cluster_diam  20
+set cts_buffer_distance 60
+
+# The clock tree is built from SLVT buffers, about 15% faster at the slow
+# corner, which keeps insertion within its limit for a few hundred cells.
+set trunk_master      BUFx24_ASAP7_75t_SL
+set clock_tap_master  BUFx16f_ASAP7_75t_SL
+set delay_master      BUFx4_ASAP7_75t_L
+set tree_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # ------------------------------------------------------------------
 # Scan

@@ -1,0 +1,198 @@
+# ------------------------------------------------------------------
+# clock_balance.tcl
+# Delay matching of the core_clk taps
+# ------------------------------------------------------------------
+
+# Sourced by cts.tcl once the leaf trees are built and the SRAM clock
+# pins hang on them. Every tap whose registers and macros see the clock
+# early gets buffers between the trunk and its tap buffer, until its mean
+# arrival is within half a buffer of the latest tap's.
+
+# Register and macro clock pins below a net, through tree buffers
+proc clock_sinks {root} {
+    set sinks {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean of the early and late rising arrivals of core_clk at a pin, in ps
+proc clock_mean_arrival {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { return "" }
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {max min} {
+        set best ""
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop\)} [$path tag]]} continue
+            set time [$path arrival]
+            if {$best eq "" || ($side eq "max" ? $time > $best : $time < $best)} { set best $time }
+        }
+        $paths finish
+        if {$best eq ""} { return "" }
+        lappend times $best
+    }
+    expr {1e12 * ([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+proc tap_arrivals {} {
+    global leaf_roots
+    sta::worst_slack_cmd max
+    set result [dict create]
+    foreach {tap root} $leaf_roots {
+        set values {}
+        foreach sink [clock_sinks $root] {
+            set value [clock_mean_arrival $sink]
+            if {$value ne ""} { lappend values $value }
+        }
+        if {![llength $values]} continue
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set result $tap [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+    return $result
+}
+
+proc report_taps {label arrivals} {
+    puts "clock_balance: $label"
+    foreach {tap figures} $arrivals {
+        puts [format "  %-28s mean %6.1f  min %6.1f  max %6.1f  sinks %5d" $tap {*}$figures]
+    }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Delay matching
+# ------------------------------------------------------------------
+
+# Buffers are only added, against the latest tap of the first count, so
+# that the loop does not chase its own additions.
+set delay_step_ps 24.0
+set delay_count 0
+set target ""
+for {set round 0} {$round < 3} {incr round} {
+    set arrivals [tap_arrivals]
+    report_taps "round $round" $arrivals
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[lmap {tap figures} $arrivals { lindex $figures 0 }]]
+    }
+    set changed 0
+    foreach {tap figures} $arrivals {
+        set count [expr {int(($target - [lindex $figures 0]) / $delay_step_ps + 0.5)}]
+        if {$count < 1} continue
+        set tap_inst [dict get $tap_buffers $tap]
+        set input [$tap_inst findITerm [expr {[string match ICG* [[$tap_inst getMaster] getName]] ? "CLK" : "A"}]]
+        lassign [$tap_inst getLocation] x y
+        set x [expr {$x / double($dbu) - $core_margin}]
+        set y [expr {$y / double($dbu) - $core_margin}]
+        set previous [$input getNet]
+        for {set i 0} {$i < $count} {incr i} {
+            set previous [clock_stage clock_delay_${tap}_$delay_count $delay_master $x $y $previous]
+            incr delay_count
+        }
+        $input disconnect
+        $input connect $previous
+        set changed 1
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+report_taps "taps matched" [tap_arrivals]
+
+# ------------------------------------------------------------------
+# Leaf trim
+# ------------------------------------------------------------------
+
+# The leaf trees keep up to 60 ps of spread between their leaves, which
+# the taps cannot remove. Each leaf buffer whose sinks see the clock
+# early gets the same delay buffers ahead of it, against the same target.
+proc leaf_nets {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set sinks {}
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+                incr buffers
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength $sinks]} { lappend leaves [list $net $sinks [expr {$buffers > 0}]] }
+    }
+    return $leaves
+}
+
+sta::worst_slack_cmd max
+set trimmed 0
+foreach {tap root} $leaf_roots {
+    foreach leaf [leaf_nets $root] {
+        lassign $leaf net sinks mixed
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        set values {}
+        foreach sink $sinks {
+            set value [clock_mean_arrival $sink]
+            if {$value ne ""} { lappend values $value }
+        }
+        if {![llength $values]} continue
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set count [expr {int(($target - $mean) / $delay_step_ps + 0.5)}]
+        if {$count < 1} continue
+        lassign [$driver getLocation] x y
+        set x [expr {$x / double($dbu) - $core_margin}]
+        set y [expr {$y / double($dbu) - $core_margin}]
+        # A leaf buffer is delayed at its input. Sinks that hang on a net
+        # beside further buffers move behind a chain of their own instead.
+        if {$mixed} {
+            set previous $net
+        } else {
+            set input [$driver findITerm A]
+            set previous [$input getNet]
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            set previous [clock_stage clock_trim_$delay_count $delay_master $x $y $previous]
+            incr delay_count
+        }
+        if {$mixed} {
+            foreach sink $sinks {
+                regexp {^(.*)/([^/]+)$} $sink -> inst_name pin_name
+                set iterm [[$block findInst $inst_name] findITerm $pin_name]
+                $iterm disconnect
+                $iterm connect $previous
+            }
+        } else {
+            $input disconnect
+            $input connect $previous
+        }
+        incr trimmed
+    }
+}
+estimate_parasitics -placement
+report_taps "leaves trimmed" [tap_arrivals]
+puts "clock_balance: $delay_count delay buffers, $trimmed leaves trimmed"
