@@ -75,8 +75,16 @@ proc report_taps {label arrivals} {
     }
 }
 
+# Trunk, tap, delay and macro buffers are created on top of other cells.
+# They are legalized before each measurement, since the moves that
+# legalization makes would otherwise undo the matching.
+proc legal_estimate {} {
+    detailed_placement -max_displacement {2000 400}
+    estimate_parasitics -placement
+}
+
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+legal_estimate
 
 # ------------------------------------------------------------------
 # Delay matching
@@ -112,7 +120,7 @@ for {set round 0} {$round < 3} {incr round} {
         set changed 1
     }
     if {!$changed} break
-    estimate_parasitics -placement
+    legal_estimate
 }
 report_taps "taps matched" [tap_arrivals]
 
@@ -193,6 +201,6 @@ foreach {tap root} $leaf_roots {
         incr trimmed
     }
 }
-estimate_parasitics -placement
+legal_estimate
 report_taps "leaves trimmed" [tap_arrivals]
 puts "clock_balance: $delay_count delay buffers, $trimmed leaves trimmed"
