@@ -93,10 +93,13 @@ The clock report on the database after repair still misses both limits.
         earliest  327.5 ps at u_classify.beat_format[54]$_DFF_P_/CLK
         latest    413.5 ps at u_stats.g_bank[4].u_bank.u_macro/clk
 
-The report reads about 100 ps later than the balance did, because the
-trunk, delay and macro buffers were created on top of other cells and
-legalization moved them afterwards. The balance now legalizes before
-each count.
+The report reads about 100 ps later than the balance did. The balance
+took the late arrival from the slow corner and the early one from the
+fast corner, since both were loaded and the path tags were not filtered
+by corner, while the report loads the slow corner alone. Legalizing the
+clock buffers before each count, tried first, changed the report by
+less than 1 ps (440.2 ps and 86.1 ps). The balance is to count the slow
+corner only.
 
 4. Not Checked
 ==============
