@@ -8,3 +8,5 @@ place-split,two engines (statistics compares in the read stage),place,-104.8,-27
 cts-stock,two engines (statistics compares in the read stage),cts,-184.4,-8655.3,6.3,,,,,stock tree with SRAM clock pins on leaves: core_clk insertion 527.7 ps and skew 240.7 ps by scripts/clock_report.tcl; 8788 hold buffers for 3408 endpoints
 grt-stock,two engines (statistics compares in the read stage),global route,-270.6,-16825.4,-45.5,0,,,,global route of cts-stock with no overflow (M2 44% and M3 37% of tracks used, 577533 um); not routed in detail since setup misses
 place-select,two engines (bank selects one register a bank),place,-34.3,-344.8,,,,,,worst path from the statistics bank 7 macro to u_stats.mean_difference[14]; placed target of -47 ps met
+route-stock,two engines (bank selects one register a bank),detailed route (stopped),-108.6,-7840.8,-32.2,0,15964,,,stock tree rebuilt on place-select (core_clk insertion 529.7 ps and skew 320.9 ps); stopped in the second detailed-route pass for the designed trunk
+cts-trunk,two engines (bank selects one register a bank),cts,2.9,0.0,6.8,,,,,designed trunk and delay-matched taps; 4465 hold buffers; clock report 440.5 ps insertion and 86.0 ps skew
