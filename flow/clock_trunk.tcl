@@ -31,7 +31,7 @@ proc clock_net {name} {
 # A buffer driving a new net from an existing one
 proc clock_stage {name master x y input} {
     set inst [clock_buffer $name $master $x $y]
-    set output [clock_net $name]
+    set output [clock_net ${name}_net]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     return $output

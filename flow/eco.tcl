@@ -9,10 +9,22 @@ source [file join [file dirname [info script]] open.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# A net named like an instance reads back from SPEF as that instance's
+# pins (STA-1652), and loses its parasitics. Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+puts "eco: $renamed nets renamed apart from instances"
+
 # ------------------------------------------------------------------
 # Parasitics of the routed wires
 # ------------------------------------------------------------------
 
+# The kit has one set of extraction rules, so the same SPEF serves both
+# corners. It is read for each, since one read annotates one corner.
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/routed.spef
@@ -23,9 +35,31 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# A routed database without a miss is passed on unchanged.
+set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+if {$clean} {
+    puts "eco: no setup or hold miss, database unchanged"
+    write_db $build_dir/eco.odb
+    exit 0
+}
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
+
+# Pins and places of every signal net before the repair
+proc net_signature {net} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        lappend items "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    lsort $items
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_signature $net]
+}
 
 # Unchanged cells are locked, so only new and resized cells move.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -38,10 +72,53 @@ detailed_placement -max_displacement {2000 400}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+
+# The router keeps the wires of a net, so every net whose pins changed or
+# moved loses its wires and is routed again.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "eco: $touched nets to route again"
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+# On a routed database the router can stop with DRT-1231, a pin without
+# access point, on nets that were not touched. Every signal wire is then
+# removed and the whole block routed again on the kept guides.
+if {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} {
+    puts "eco: detailed route stopped ($message); routing every signal net again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+}
 
 write_db $build_dir/eco.odb
+
+# ------------------------------------------------------------------
+# Timing after the repair
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $build_dir/reports/eco_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $build_dir/reports/eco_hold_paths.txt
