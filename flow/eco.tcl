@@ -35,8 +35,21 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Output ports driven straight by logic, as the scan outputs are by
+# their test-mode gates, get a buffer of their own.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend unbuffered [$bterm getName]
+        }
+    }
+}
+
 # A routed database without a miss is passed on unchanged.
-set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![llength $unbuffered]}]
 if {$clean} {
     puts "eco: no setup or hold miss, database unchanged"
     write_db $build_dir/eco.odb
@@ -67,6 +80,14 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
+foreach name $unbuffered {
+    set base [string map {[ _ ] {}} $name]
+    set port_net [[[$block findBTerm $name] getNet] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $port_net] \
+        -buffer_name ${base}_output -net_name ${base}_driven
+}
+puts "eco: [llength $unbuffered] output ports buffered"
+repair_design -max_utilization 92
 repair_timing -setup -hold -setup_margin 0 -hold_margin 2 -max_utilization 92 -repair_tns 100
 detailed_placement -max_displacement {2000 400}
 foreach inst [$block getInsts] {
