@@ -11,3 +11,4 @@ place-select,two engines (bank selects one register a bank),place,-34.3,-344.8,,
 route-stock,two engines (bank selects one register a bank),detailed route (stopped),-108.6,-7840.8,-32.2,0,15964,,,stock tree rebuilt on place-select (core_clk insertion 529.7 ps and skew 320.9 ps); stopped in the second detailed-route pass for the designed trunk
 cts-trunk,two engines (bank selects one register a bank),cts,2.9,0.0,6.8,,,,,designed trunk and delay-matched taps; 4465 hold buffers; clock report 440.5 ps insertion and 86.0 ps skew
 route-first,two engines (bank selects one register a bank),sign-off (no ECO),-13.8,-23.9,-10.6,0,0,7342.8,42.7,designed trunk routed in 33 min; sign-off fails slack, electrical slew and port buffers, one clock-pin slew, 8 rail shorts at the statistics banks and VSS drop 4.31%
+eco-first,two engines (bank selects one register a bank),eco (stopped),-13.8,-23.9,-5.0,,1613156,,,ECO repair of 16 scan-out buffers, 7 slew nets, 2 resizes and 13 hold buffers; stopped in its detailed route at 1.6 million violations
