@@ -107,8 +107,9 @@ scan-shift-selftest: $(SCAN_DIR)/sim
 # project's own checks run. A failing check stops nothing after it, and
 # the target fails at the end if any of them failed.
 SIGNOFF_CHECKS := four-state four-state-selftest scan-shift scan-shift-selftest \
-                  clock-report vt-share check-floorplan check-floorplan-selftest \
-                  check-history-tiles check-history-tiles-selftest
+                  clock-report vt-share vt-share-selftest check-utilization \
+                  check-utilization-selftest check-floorplan check-floorplan-selftest \
+                  check-history-tiles check-history-tiles-selftest place-checks-selftest
 
 .PHONY: signoff
 
@@ -116,7 +117,7 @@ signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SCAN_DB=build/flow/final.odb || { echo "signoff: $$check failed"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check SCAN_DB=build/flow/final.odb VT_DB=build/flow/final.odb UTIL_DB=build/flow/routed.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -5,6 +5,7 @@
 
 include = ["signoff/tfm.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/synth.v"
