@@ -8,32 +8,40 @@ burst noise, and sends per-minislot erase bits and class codes to the profile
 manager. The block is implemented flat in ASAP7 at 1.0625 GHz (941 ps), with
 24 SRAM macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed layout](runs/place-two-engines.png)
+![Routed layout](runs/route-first.png)
 
 ## Status
 
-The RTL, the testbench, the reference model and the flow through placement
-are complete, and the placed design meets its setup target. The design is
-**not signed off**: the clock tree, routing and the full `signoff` run are
-still open, and every open item stands in `signoff/pending`. The design is
-flat, so the flat-timing check across a hierarchy does not apply. Figures
-below come from the run named in each row, on the RTL of commit `da672c8`.
+The RTL, the testbench, the reference model and the whole flow to GDS are
+in place, and the first routed database has been through most of
+`signoff`. The design is **not signed off**: the last sign-off run gave
+SIGNOFF FAIL with 14 checks passed, and every open item stands in
+`signoff/pending` with its figure. The design is flat, so the flat-timing
+check across a hierarchy does not apply. The table gives each target with
+the run that measured it (records in `runs/`). RTL figures come from commit
+`da672c8` onward (the RTL has not changed since), layout figures from run
+`route-first`.
 
 | Target                                  | Limit              | Measured                          | Run                        |
 |-----------------------------------------|--------------------|-----------------------------------|----------------------------|
-| Logic cells at synthesis                | about 46,000       | 44,441 (`ENGINES` = 2)            | `runs/synthesis_trial.rst` |
+| Logic cells at synthesis                | about 46,000       | 44,441 (`ENGINES` = 2)            | `synthesis_trial.rst`      |
 | Refresh cycles per symbol               | at most 22,246     | 13,439 (53,756 over 4 symbols)    | bench `workload`           |
 | Testbench runs on RTL                   | all pass           | 10 of 10, 12 s together           | `make function`            |
-| Gate-level runs on the synthesized netlist | all pass        | 10 of 10 from 4 starts            | `signoff --only gatesim`   |
+| Gate-level runs, synthesized netlist    | all pass           | 10 of 10 from 4 starts            | `signoff --only gatesim`   |
 | Line and branch coverage                | 90%, 90%           | 99.6%, 98.8%                      | `make function`            |
 | Mutants caught (all, control)           | 85%, 70%           | 96.7%, 95%                        | `make function`            |
-| Placed WNS at SS, `func`                | -47 ps or better   | -34.3 ps                          | `runs/place-select.rst`    |
-| Region densities at placement           | at most 65%        | 40% to 48%, classifier 26%        | `runs/place-two.rst`       |
-| Classifier region                       | at least 2,750 um2 | 2,878 um2                         | `runs/place-two.rst`       |
-| Utilization (routed)                    | about 50%          | 39% at placement, outline not yet derived again | `runs/place-two.rst` |
-| Clock insertion, skew (SS)              | 350 ps, 80 ps      | 527.7 ps, 240.7 ps (stock tree)   | `runs/cts-stock.rst`       |
-| SLVT share                              | at most 35%        | 1.5% at placement                 | `runs/place-two.rst`       |
-| Static IR drop per rail                 | at most 3%         | not measured yet                  |                            |
+| Placed WNS at SS, `func`                | -47 ps or better   | -34.3 ps                          | `place-select.rst`         |
+| Setup WNS, `func`, SS / TT / FF         | 0 ps               | -13.8 / +146.2 / +207.9 ps (miss) | `signoff-first.rst`        |
+| Hold WNS, SS / TT / FF                  | 0 ps               | -2.9 / -4.0 / -10.6 ps (miss)     | `signoff-first.rst`        |
+| Clock insertion, skew (SS)              | 350 ps, 80 ps      | 427.6 ps (miss), 67.7 ps          | `signoff-first.rst`        |
+| Utilization (routed)                    | about 50%          | 42.7% (outline for 50%: 228.1 x 142.6 um) | `signoff-first.rst` |
+| Region densities (routed)               | at most 65%        | 41% to 52%, classifier 28%        | `signoff-first.rst`        |
+| Classifier region                       | at least 2,750 um2 | 2,878 um2                         | `place-two.rst`            |
+| SLVT share                              | at most 35%        | 2.3%                              | `signoff-first.rst`        |
+| Static IR drop, VDD / VSS               | at most 3%         | 2.99% / 4.31% (miss)              | `signoff-first.rst`        |
+| Router checker, opens, shorts           | none               | 0, 0, 8 shorts (miss)             | `signoff-first.rst`        |
+| LVS                                     | clean              | pass                              | `signoff-first.rst`        |
+| DRC                                     | clean              | not run yet                       |                            |
 | Scan shift through every chain          | every chain        | 16 of 16 (four-engine placement)  | `make scan-shift`          |
 | Control outputs known after reset       | none unknown       | pass                              | `make four-state`          |
 
