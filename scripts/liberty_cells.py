@@ -68,7 +68,9 @@ def model(name, body):
         clock = attribute(flop_body, "clocked_on")
         lines.append(f"    reg {state};")
         lines.append(f"    wire {inverse} = ~{state};")
-        lines.append(f"    always @(posedge {clock}) {state} <= {expression(attribute(flop_body, 'next_state'))};")
+        # A clock-to-output delay keeps zero-delay clock buffers from
+        # racing the data of the next flip-flop in a chain
+        lines.append(f"    always @(posedge {clock}) {state} <= #0.01 {expression(attribute(flop_body, 'next_state'))};")
 
     if "statetable" in body:
         # Integrated clock gate: a latch that is open while CLK is low

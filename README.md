@@ -42,7 +42,7 @@ the run that measured it (records in `runs/`). RTL figures come from commit
 | Router checker, opens, shorts           | none               | 0, 0, 8 shorts (miss)             | `signoff-first.rst`        |
 | LVS                                     | clean              | pass                              | `signoff-first.rst`        |
 | DRC                                     | clean              | not run yet                       |                            |
-| Scan shift through every chain          | every chain        | 16 of 16 (four-engine placement)  | `make scan-shift`          |
+| Scan shift through every chain          | every chain        | 16 of 16 on the routed database   | `make scan-shift`, route-first |
 | Control outputs known after reset       | none unknown       | pass                              | `make four-state`          |
 
 ## Layout of the repository
