@@ -830,6 +830,12 @@ budget is 180 ps for the trunk and 120 ps below the taps, against a limit
 of 350 ps. The skew limit of 80 ps is split into 30 ps between taps, 30 ps
 within a leaf tree and 20 ps for gated and macro branches. Both are
 measured at the slow corner over every register and macro clock pin.
+Delay buffers between the trunk and the taps, and trim buffers ahead of
+early leaves, match the taps' mean arrivals at the placement estimate.
+Routing moves the taps apart again, so the ECO stage reads the routed
+arrivals and takes the first delay stage out of a chain above the latest
+pin while that pin is past 340 ps, as long as the skew that the removal
+leaves, figured from the stage's own delay, stays within 70 ps.
 
 The grid has M1 rails on every row, M5 and M6 straps over the whole core
 including the macros, a finer M5 grid over the row buffers and feature

@@ -100,6 +100,63 @@ proc net_signatures {} {
     return $found
 }
 
+# Loads past the slew limit on the routed wires are moved behind a buffer
+# placed at their centroid, together with the loads of the same net that
+# are within 10% of the limit. repair_design sees only wire-load
+# estimates in a repair round (EST-0027). On the prediction revision's
+# routed database of run wide-clock-signoff, after the clock ECO and a
+# reroute, it left 14 loads of one BUFx24 net, 110 um long on M2 to M4,
+# at up to 326 ps against 320 ps at the fast corner.
+proc eco_slew_buffers {round} {
+    global block build_dir
+    set file $build_dir/reports/eco_slew_round$round.txt
+    with_test_mode_free { report_check_types -max_slew -violators -digits 1 > $file }
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set nets [dict create]
+    foreach line $lines {
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name limit]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+        if {$inst eq "NULL"} {
+            puts "eco: round $round: slew violator $inst_name/$pin_name not found"
+            exit 1
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        dict set nets [$net getName] $limit
+    }
+    set inserted 0
+    dict for {net_name limit} $nets {
+        set net [$block findNet $net_name]
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "eco: round $round: clock net $net_name has slew violators, left to repair_design"
+            continue
+        }
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set slew [get_property [sta::find_pin $name] slew_max]
+            if {$slew < 0.9 * $limit} continue
+            lappend loads [sta::find_pin $name]
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $loads]} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $loads \
+            -location [list $x $y] -buffer_name eco_slew_${round}_$inserted -net_name eco_slew_${round}_${inserted}_net
+        puts [format "eco: round %d: %d loads of %s behind a buffer at (%.1f, %.1f)" $round [llength $loads] $net_name $x $y]
+        incr inserted
+    }
+    return $inserted
+}
+
 # ------------------------------------------------------------------
 # Repair rounds
 # ------------------------------------------------------------------
@@ -133,6 +190,7 @@ proc eco_repair {round} {
             -buffer_name ${base}_output -net_name ${base}_driven
     }
     puts "eco: round $round: [llength $unbuffered] output ports buffered"
+    eco_slew_buffers $round
     with_test_mode_free { repair_design -max_utilization 92 -slew_margin 10 -cap_margin 10 }
     set index [expr {min($round, [llength $eco_setup_margins]) - 1}]
     repair_timing -setup -hold -setup_margin [lindex $eco_setup_margins $index] \
@@ -158,6 +216,12 @@ eco_parasitics eco_routed
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set misses [eco_misses "routed database"]
+
+# Delay stages of the clock tree that routing left late are taken out
+# first (flow/clock_eco.tcl). Each counts as a miss, so that a repair
+# round repairs the hold that they leave and routes the block again.
+source [file join $project_root flow clock_eco.tcl]
+incr misses [clock_eco]
 set round 0
 while {$misses && $round < $eco_rounds} {
     incr round
