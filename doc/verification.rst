@@ -436,12 +436,46 @@ and 19 of 20 in control logic. Two survivors are the base
 survivors of section 5. The third sets bit 0 of the constant in
 ``engine_part <= '0`` of the classifier. It passes both prediction runs,
 also with the impulses on consecutive symbols of the disabled phase, which
-were added to expose it. No case derived from the specification has been
-found that does, and it has not been proved equivalent. An earlier form of
+were added to expose it, and no bench case can: the mutant is equivalent
+at the block, as the miter below proves. An earlier form of
 the runs also let through an inverted write condition of the match count
 of one channel. It was hidden because the two channels of the stripes
 phase had their events on the same symbols, and the second channel of that
 phase now has events of its own, which catch it.
+
+``make predict-mutant-proof`` runs a SymbiYosys miter of the patched
+classifier against this mutant (``eco/proof/``), with two engines. Both
+copies share one clock, and each copy's clock gate is modelled as an
+enable taken from its own ``clock_enable``, or from the gate's SE pin.
+Reset is asserted in the first clock and free after it, and the other
+inputs are free. The miter asserts that every output but
+``clock_enable`` is equal in every clock. Three helper assertions are
+proved with it: every other register is equal, ``engine_part`` is equal
+except ``00`` against ``01`` in the clock after a reset, and the last
+engine number is below two. The tasks give the following results.
+
+================ ============================================== =================
+Task             Model                                          Result
+================ ============================================== =================
+``block_prove``  ``predict_enable`` low in the clock after a     PASS, induction
+                 reset, functional mode                          at step 2
+``scan_prove``   the same, with the gate's SE pin free           PASS, induction
+``block_cover``  the same; the gate enables and ``engine_part``  every cover
+                 differ, and a track write follows a reset       reached
+``free_bmc``     ``predict_enable`` free                         FAIL at step 7,
+                                                                 as it must
+================ ============================================== =================
+
+The block gives the first of these models: ``predict_enable`` is a
+``core_clk`` register of the shell with the same reset as the
+classifier, so it is low in the first clock after every reset, and the
+mutant's ``engine_part`` bit drops at the gate edge that it opens
+itself. The only difference left is that one edge of the classifier's
+gated clock after each reset. Without the block's reset, the classifier
+alone is told apart in seven clocks: a header from engine 0 with
+``predict_enable`` high and no grant since the reset starts a tracking
+step in the mutant. The proof covers the classifier RTL, not the
+netlist, and scan unload of ``engine_part`` after a reset is outside it.
 
 The outcomes of section 4.3 of the interface datasheet that need a register
 access in an exact clock of a pass are not covered. They are a counter

@@ -20,7 +20,8 @@ PREDICT_ENV  := TFM_REVISION=predict TFM_BASE_FLOORPLAN=$(PREDICT_BASE)/floorpla
 PREDICT_FLOW := FLOW_BUILD=$(PREDICT_BUILD) FLOW_DESIGN=eco/design_predict.json \
                 FLOW_FLOORPLAN=eco/predict_floorplan.tcl FLOW_FLOOR_EXTRA=$(PREDICT_BASE)/floorplan.odb
 
-.PHONY: predict predict-signoff predict-four-state predict-floorplan-selftest compare-pins
+.PHONY: predict predict-signoff predict-four-state predict-floorplan-selftest compare-pins predict-hold-buffers \
+        predict-mutant-proof
 
 # ------------------------------------------------------------------
 # Build
@@ -63,6 +64,27 @@ predict-four-state: predict-src
 	ln -s $(CURDIR)/scripts/four_state.tcl $(PREDICT_FOUR_STATE)/scripts/four_state.tcl
 	ln -s $(CURDIR)/eco $(PREDICT_FOUR_STATE)/eco
 	$(MAKE) --no-print-directory -C $(PREDICT_FOUR_STATE) -f $(CURDIR)/Makefile four-state four-state-selftest
+
+predict-hold-buffers:
+	$(PREDICT_ENV) $(MAKE) --no-print-directory hold-buffers $(PREDICT_FLOW)
+
+# The mutant that sets bit 0 of the classifier's engine_part reset value
+# passes every bench run. A miter of the classifier against it must prove
+# equal outputs under the block's reset (predict_enable is a core register
+# on the same reset), and must fail without that reset.
+PREDICT_PROOF := build/predict/proof
+
+predict-mutant-proof: predict-src
+	rm -rf $(PREDICT_PROOF)
+	eco/proof/derive.sh $(PREDICT_SRC)/rtl/tfm_classify.sv $(PREDICT_PROOF)
+	cp eco/proof/classify_miter.sv eco/proof/classify_miter.sby $(PREDICT_PROOF)/
+	cd $(PREDICT_PROOF) && for task in block_prove scan_prove block_cover; do \
+	    sby -f classify_miter.sby $$task > $$task.log 2>&1 || { tail -5 $$task.log; echo "predict-mutant-proof: $$task did not pass"; exit 1; }; \
+	    grep "DONE" $$task.log; \
+	done
+	cd $(PREDICT_PROOF) && if sby -f classify_miter.sby free_bmc > free_bmc.log 2>&1; then \
+	    echo "predict-mutant-proof: the miter without the block's reset passed"; exit 1; \
+	fi; grep -q "DONE (FAIL" free_bmc.log || { tail -5 free_bmc.log; exit 1; }; grep "DONE\|failed assertion" free_bmc.log
 
 PREDICT_PINS_OUT ?= runs/pin_comparison.rst
 

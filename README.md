@@ -133,7 +133,7 @@ across a hierarchy does not apply.
 ## Tools
 
 The project needs the tools of the `chip` machine image: Yosys 0.69 with
-`read_slang`, OpenROAD 26Q2 with OpenSTA, Verilator 5.046, Icarus Verilog 13,
+`read_slang`, SymbiYosys with the Yices solver, OpenROAD 26Q2 with OpenSTA, Verilator 5.046, Icarus Verilog 13,
 KLayout 0.30, Python 3.11, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, and the machine's sign-off command `signoff`. Only `SIGNOFF
 PASS` from `signoff run signoff/tfm.toml` and `signoff run
@@ -142,7 +142,7 @@ signoff/tfm_predict.toml` counts as signed off.
 ## Commands
 
 The test command is `.ci/run`, which runs `make model-test cases four-state
-function predict-cases predict-bench place early check-floorplan
+function predict-cases predict-bench predict-mutant-proof place early check-floorplan
 check-floorplan-selftest check-history-tiles check-history-tiles-selftest`
 and prints a pass and fail count. It takes about 12 minutes.
 
@@ -157,10 +157,11 @@ and prints a pass and fail count. It takes about 12 minutes.
 | `make check-floorplan` | the project's floorplan, scan and settings check                |
 | `make four-state`      | four-state reset check of the RTL in Icarus                     |
 | `make scan-shift`      | shift simulation through every scan chain of a database         |
-| `make hold-buffers`    | hold buffers by mode, endpoint kind and clock relation          |
+| `make hold-buffers`    | hold buffers by mode, endpoint kind and clock relation (`make predict-hold-buffers` for the prediction revision) |
 | `make signoff-base`    | every stage of the base revision to GDS and the views, then `signoff` and the project's own scripts (about 100 minutes on 8 threads; `SIGNOFF_ARGS=--record` adds its figures to `runs/signoff.csv`) |
 | `make predict-src`     | copies the frozen sources and applies the patches of `eco/`     |
 | `make predict-cases`, `make predict-bench` | prediction cases and bench                  |
+| `make predict-mutant-proof` | miter proof that the surviving prediction mutant (the classifier's `engine_part` reset value) gives the same outputs under the block's reset, and fails without it |
 | `make predict`         | the prediction revision by ECO in the base floorplan, to GDS and views |
 | `make predict-signoff` | `signoff run signoff/tfm_predict.toml` and the project's scripts on the prediction databases |
 | `make signoff`         | `make signoff-base`, then `make predict-signoff`: both revisions, each to its own verdict |
