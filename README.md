@@ -144,7 +144,7 @@ signoff/tfm_predict.toml` counts as signed off.
 The test command is `.ci/run`, which runs `make model-test cases four-state
 function predict-cases predict-bench predict-mutant-proof place early check-floorplan
 check-floorplan-selftest check-history-tiles check-history-tiles-selftest`
-and prints a pass and fail count. It takes about 12 minutes.
+and prints a pass and fail count. It takes about 15 minutes.
 
 | Command                | Effect                                                          |
 |------------------------|-----------------------------------------------------------------|
