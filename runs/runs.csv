@@ -30,3 +30,5 @@ closure-signoff-predict,prediction revision (eco patches),make signoff from a cl
 wide-clock-signoff-route1,two engines (readout maps on their own gate),route (stopped in the 12th detailed-routing iteration),24.0,0.0,4.4,0,48,,,"wide clock rule (three times the width and twice the spacing on M5 to M7, 165 nets): 48 rect-only violations on M5 after the 10th and 11th iterations; the kit's LEF width table allows 0.12 um on M5 and 0.16 um on M6 and M7, not 0.072 or 0.096; the rule was taken out; figures after the repair at global route"
 wide-clock-signoff,two engines (readout maps on their own gate),make signoff from a clean checkout (route run again without the wide rule),26.6,0.0,5.7,0,0,6722,46.7,"SIGNOFF PASS with 28 checks; SLVT clock gates, delay matching against a reference read each round, leaf trims capped at the ceiling: insertion 332.2 ps and skew 51.2 ps meet (tree 339.7 ps and 36.5 ps); utilization 46.7% misses; 2634 hold buffers; clock-pin slew 48.0 ps at TT"
 wide-clock-signoff-predict,prediction revision (eco patches),make signoff from a clean checkout (route run again without the wide rule),5.5,0.0,3.4,0,0,7454,51.6,"SIGNOFF PASS with 29 checks (frozen included); the routed database needed no ECO; insertion 362.6 ps misses (388.7 ps in run closure-signoff) and skew 64.5 ps meets; utilization 51.6% misses; setup fell 20 ps from global route to the extracted database; 0 pin differences"
+clock-eco-signoff,two engines (readout maps on their own gate),make signoff in a clean checkout on a copy of wide-clock-signoff's build (ECO onward),26.6,0.0,5.7,0,0,6722,46.7,"SIGNOFF PASS with 28 checks; the clock ECO changed nothing and the final DEF and netlist equal wide-clock-signoff's; utilization 46.7% misses"
+clock-eco-signoff-predict,prediction revision (eco patches),make signoff in a clean checkout on a copy of wide-clock-signoff's build (ECO onward),23.1,0.0,7.0,0,0,7461,51.7,"SIGNOFF PASS with 29 checks (frozen included); the clock ECO took one delay stage out of tap north0: insertion 346.1 ps and skew 48.8 ps meet on the final database (362.6 ps before); tree estimate 384.5 ps and utilization 51.7% miss; one slew buffer in ECO round 2; 3892 hold buffers; 0 pin differences"
