@@ -161,7 +161,7 @@ check-history-tiles-selftest: build/flow/placed.odb
 # order; the copy is made again whenever a source or patch changes.
 PREDICT_SRC     := build/predict/src
 PREDICT_PATCHES := $(sort $(wildcard eco/*.patch))
-PREDICT_FROZEN  := $(shell find rtl tb model tests macros -type f) design.json
+PREDICT_FROZEN  := $(shell find rtl tb model tests macros flow constraints -type f) design.json
 
 .PHONY: predict-src
 
@@ -170,7 +170,7 @@ predict-src: $(PREDICT_SRC)/.applied
 $(PREDICT_SRC)/.applied: $(PREDICT_FROZEN) $(PREDICT_PATCHES)
 	rm -rf $(PREDICT_SRC)
 	mkdir -p $(PREDICT_SRC)
-	cp -r rtl tb model tests macros design.json $(PREDICT_SRC)/
+	cp -r rtl tb model tests macros flow constraints design.json $(PREDICT_SRC)/
 	for patch in $(PREDICT_PATCHES); do \
 	    patch -p1 --no-backup-if-mismatch -s -d $(PREDICT_SRC) < $$patch || exit 1; \
 	done
