@@ -43,8 +43,9 @@ DR8   A 24 um engine channel reached 78% with      serious  Banks abut, engines 
                                                                                                          ``route-second``, ``clean-signoff``,
                                                                                                          ``frozen-signoff``, ``final-signoff``,
                                                                                                          ``closure-signoff``,
-                                                                                                         ``wide-clock-signoff`` and
-                                                                                                         ``clock-eco-signoff``, with their
+                                                                                                         ``wide-clock-signoff``,
+                                                                                                         ``clock-eco-signoff`` and
+                                                                                                         ``split-clock-signoff``, with their
                                                                                                          congestion maps
 DR9   The classifier region could not hold the     serious  Region sized for the prediction revision     ``check_floorplan`` classifier density at base,
       prediction logic                                                                                   runs ``place-two``, ``route-first``,
@@ -55,8 +56,9 @@ DR10  Gated SRAM clocks put SRAM pins 40 ps        serious  SRAM clocks ungated,
                                                                                                          ``cts-second``, ``route-second``,
                                                                                                          ``clean-signoff``, ``final-signoff``,
                                                                                                          ``closure-signoff``,
-                                                                                                         ``wide-clock-signoff`` and
-                                                                                                         ``clock-eco-signoff``
+                                                                                                         ``wide-clock-signoff``,
+                                                                                                         ``clock-eco-signoff`` and
+                                                                                                         ``split-clock-signoff``
 DR11  Estimates summed to 42,000 cells and hold    minor    Estimates corrected to 46,000, utilization   Cell count of the first synthesis and
       buffers were not counted                              measured on the routed database              utilization of the first routed database
 DR12  Software could not tell the base revision    minor    Revision field in the identification         Run ``registers``

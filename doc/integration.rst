@@ -145,8 +145,8 @@ The clock tree of the block has a target of at most 350 ps of insertion
 and 80 ps of skew at the slow corner (Specification, section 14). Run
 ``clean-signoff`` read 382.1 ps of insertion at the first outline, above
 the target. The insertion of each revision at the frozen outline is given
-by the run record of its sign-off; in run ``clock-eco-signoff`` the base
-read 332.2 ps and the prediction revision 346.1 ps on their final
+by the run record of its sign-off; in run ``split-clock-signoff`` the base
+read 332.2 ps and the prediction revision 314.9 ps on their final
 databases. The Liberty views are written with
 propagated clocks, so their arcs include the tree.
 

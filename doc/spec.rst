@@ -473,7 +473,9 @@ statistics pipeline and the classifier, and one for the readout maps of
 each engine, which stand beside the classifier that reads them and share
 their engine's enable. Each is enabled while its unit has
 work or its domain is in reset. SRAM clocks are ungated, and ``ce_in``
-controls each access.
+controls each access. In the prediction revision's layout, the
+classifier's gate and both readout-map gates are each placed as two
+cells of the same enable, one for each band (section 14).
 
 11. Timing Plan
 ===============
@@ -836,6 +838,14 @@ Routing moves the taps apart again, so the ECO stage reads the routed
 arrivals and takes the first delay stage out of a chain above the latest
 pin while that pin is past 340 ps, as long as the skew that the removal
 leaves, figured from the stage's own delay, stays within 70 ps.
+
+The prediction revision builds its tree with two further rules. A clock
+gate with at least 200 registers in each band becomes two cells of the
+same enable and test enable, one for each band, because the classifier's
+gate reaches 1,675 registers over the height of the core in that
+revision. Each delay chain starts beside the trunk buffer that drives it,
+with a stronger first stage, so that no trunk net carries a branch out to
+a distant tap. The base keeps the rules of the frozen flow.
 
 The grid has M1 rails on every row, M5 and M6 straps over the whole core
 including the macros, a finer M5 grid over the row buffers and feature

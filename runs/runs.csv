@@ -32,3 +32,9 @@ wide-clock-signoff,two engines (readout maps on their own gate),make signoff fro
 wide-clock-signoff-predict,prediction revision (eco patches),make signoff from a clean checkout (route run again without the wide rule),5.5,0.0,3.4,0,0,7454,51.6,"SIGNOFF PASS with 29 checks (frozen included); the routed database needed no ECO; insertion 362.6 ps misses (388.7 ps in run closure-signoff) and skew 64.5 ps meets; utilization 51.6% misses; setup fell 20 ps from global route to the extracted database; 0 pin differences"
 clock-eco-signoff,two engines (readout maps on their own gate),make signoff in a clean checkout on a copy of wide-clock-signoff's build (ECO onward),26.6,0.0,5.7,0,0,6722,46.7,"SIGNOFF PASS with 28 checks; the clock ECO changed nothing and the final DEF and netlist equal wide-clock-signoff's; utilization 46.7% misses"
 clock-eco-signoff-predict,prediction revision (eco patches),make signoff in a clean checkout on a copy of wide-clock-signoff's build (ECO onward),23.1,0.0,7.0,0,0,7461,51.7,"SIGNOFF PASS with 29 checks (frozen included); the clock ECO took one delay stage out of tap north0: insertion 346.1 ps and skew 48.8 ps meet on the final database (362.6 ps before); tree estimate 384.5 ps and utilization 51.7% miss; one slew buffer in ECO round 2; 3892 hold buffers; 0 pin differences"
+split-clock-chain,prediction revision (eco patches),clock tree (trial on clock-eco-signoff's placed database),10.3,0.0,7.2,,,,,"delay chains start beside their trunk buffer: tree insertion 357.0 ps and skew 50.8 ps at the placement estimate (384.5 ps and 50.8 ps before); 2548 hold buffers at the tree"
+split-clock-gates,prediction revision (eco patches),clock tree (trial on clock-eco-signoff's placed database),10.7,0.0,8.0,,,,,"classifier and readout-map gates split at the band boundary: tree insertion 377.1 ps and skew 45.5 ps; 1910 hold buffers at the tree"
+split-clock-both,prediction revision (eco patches),clock tree (trials on clock-eco-signoff's placed database),10.2,0.0,7.7,,,,,"both changes: 348.5 ps and 57.1 ps, then 349.0 ps with eight matching rounds; engine 0's south readout-map tap swung between 269 and 322 ps as a single BUFx4 stage at the trunk drove 75 um; stages from a third of the way: 348.1 ps"
+split-clock-final,prediction revision (eco patches),clock tree (trial on clock-eco-signoff's placed database),10.4,0.0,7.4,,,,,"both changes, a BUFx12f first chain stage and no stage added again to a tap that lost one (eco/50-clock.patch): tree insertion 325.4 ps and skew 33.7 ps; 1718 hold buffers at the tree; a builder clone sent to its own gate's leaf alone read 339.6 ps"
+split-clock-signoff,two engines (readout maps on their own gate),make signoff in a clean checkout on a copy of clock-eco-signoff's build (no base stage run),26.6,0.0,5.7,0,0,6722,46.7,"SIGNOFF PASS with 28 checks; every base figure unchanged; utilization 46.7% misses"
+split-clock-signoff-predict,prediction revision (eco patches),make signoff in a clean checkout on a copy of clock-eco-signoff's build (clock tree onward),25.3,0.0,7.7,0,0,7366,51.0,"SIGNOFF PASS with 29 checks (frozen included); patched clock-tree stage (gates split at the band boundary, delay chains from the trunk): insertion 325.4 ps and skew 33.7 ps at the tree, 314.9 ps and 44.9 ps final; hold -5.4 ps routed, one ECO round with a full reroute; 2620 hold buffers (3892 before); utilization 51.0% misses; 0 pin differences"

@@ -1,0 +1,243 @@
+.. ------------------------------------------------------------------
+.. split-clock-signoff.rst
+.. Prediction revision with its own clock-tree rules
+.. ------------------------------------------------------------------
+
+=========================================
+Run split-clock-signoff: Both Revisions
+=========================================
+
+1. Flow
+=======
+
+Commit ``c98ed26`` was cloned into an empty folder, and ``make signoff
+SIGNOFF_ARGS=--record`` was run there with ``build/`` a link to a copy
+of run ``clock-eco-signoff``'s build folder. Against that run only the
+inputs of the prediction revision's clock-tree stage had changed: the
+stage now runs a patched copy of ``flow/cts.tcl`` (``eco/50-clock.patch``),
+and the patch is one of its inputs. The stamps of every base stage and of
+the revision's synthesis, floorplan and placement were unchanged, so make
+kept those databases and ran the revision's clock tree, routing, ECO and
+final stages again, then ``signoff`` and the project's scripts on both
+revisions. Run ``wide-clock-signoff`` had built every kept stage from an
+empty folder.
+
+2. Cause
+========
+
+In run ``clock-eco-signoff`` the revision's clock report read 384.5 ps of
+insertion on its clock-tree database, at the placement estimate, against
+350 ps. The arrivals at the trunk and gate pins of that database were
+read again and compared with the base's:
+
+================================== ============ ============
+Pin (arrival at SS, estimate)      Base (ps)    Prediction (ps)
+================================== ============ ============
+``clock_trunk_1`` output           89.6         87.3
+``clock_trunk_2`` input            110.0        134.2
+``clock_trunk_2`` output           149.1        180.9
+Classifier gate, clock input       169.4        207.0
+================================== ============ ============
+
+The wire from the first to the second east trunk stage (101 um) read
+20.4 ps at base and 46.9 ps in the revision. The revision places engine
+0's gate and the statistics gate at x = 87 um, within reach of the first
+trunk stage, and delay matching builds each delay chain beside its tap.
+Both chains therefore hung on that trunk net about 60 um east of its
+driver, with stubs 40 um long, and every tap on the later stage came
+about 25 ps late. The later stage drove ten loads as far as x = 200 um.
+
+The classifier's gate drove 1,675 registers, of which 613 lay in the
+south band beside engine 1's banks, so one tree spanned the height of
+the core. Each readout-map gate had 212 of its 481 registers there.
+
+3. Fix
+======
+
+``eco/50-clock.patch`` changes the copy of the clock-tree scripts that
+the revision runs, and the base keeps the frozen ones:
+
+- a new delay chain starts beside the trunk buffer that drives it, with
+  a ``BUFx12f`` first stage, and its later stages are spread towards the
+  tap;
+- a clock gate with at least 200 registers in each band gets a second
+  cell of the same enable and test enable for its south-band registers
+  (the classifier's gate and both readout-map gates);
+- delay matching runs up to eight rounds, and a tap that loses a stage
+  gets none again;
+- a clone that the tree builder makes goes to the nearest leaf of any
+  gate with its enable and test enable.
+
+Trials on the revision's placed database of run ``clock-eco-signoff``,
+with the clock report on each clock-tree database, gave the figures
+below. They run at four threads, and the last one equals the run's tree
+stage at eight.
+
+==================================== ============ ========== ============
+Trial                                Insertion    Skew       Hold buffers
+                                     (ps)         (ps)       at the tree
+==================================== ============ ========== ============
+Run ``clock-eco-signoff``            384.5        50.8       2,792
+Chains from the trunk, BUFx4 stages  357.0        50.8       2,548
+Gates split at the band boundary     377.1        45.5       1,910
+Both                                 348.5        57.1       1,818
+Both, eight matching rounds          349.0        56.6       1,799
+Both, first stage BUFx12f, no re-add 325.4        33.7       1,718
+==================================== ============ ========== ============
+
+With both changes and BUFx4 stages, the south readout-map tap of engine
+0 swung between 269 and 322 ps from round to round: a single ``BUFx4``
+beside the trunk drove its 75 um branch and added 52 ps for a 24 ps
+step, so matching took the stage out and put it back. The stronger first
+stage and the rule against adding a stage again ended the swing. A trial
+that placed the first stage a third of the way to the tap read 348.1 ps.
+A trial that sent the builder's one clone to its own gate's leaves read
+339.6 ps, since that register lay 40 um from them; the nearest leaf of
+the gates with the same enable is 325.4 ps.
+
+The trunk arrivals of the run's clock-tree database are given below.
+
+================================== ============ ============
+Pin (arrival at SS, estimate)      Before (ps)  After (ps)
+================================== ============ ============
+``clock_trunk_2`` input            134.2        111.8
+Classifier gate, clock input       207.0        181.6
+================================== ============ ============
+
+4. Base Revision
+================
+
+No base stage ran again. ``signoff run signoff/tfm.toml`` gave ``SIGNOFF
+PASS`` with 28 checks passed, every figure of ``runs/signoff.csv`` for
+``tfm`` is unchanged, and the base's project checks read as in run
+``wide-clock-signoff``: clock insertion 339.7 ps on the clock-tree
+database and 332.2 ps on the final one, and utilization 46.7%, a listed
+miss.
+
+5. Prediction Revision
+======================
+
+``signoff run signoff/tfm_predict.toml`` ended with ``SIGNOFF PASS``: 29
+checks passed, ``frozen`` among them, and none open. The stages of the
+revision logged the following:
+
+.. code-block:: text
+
+   cts: u_gate_classify.u_cell_south takes 641 south-band registers of u_gate_classify.u_cell, 1027 stay
+   cts: 3 clock gates split at the band boundary
+   clock_balance: 96 delay buffers, 52 leaves trimmed, target 284.7 ps, ceiling 301.5 ps
+   eco: routed database: setup +19.2 ps, hold -5.4 ps, 0 slew and 0 capacitance misses, 0 unbuffered output ports
+   eco: clock: 8040 pins (0 without core_clk), insertion 314.9 ps, skew 44.5 ps, ceiling 340.0 ps
+   eco: clock: 0 stages taken out (); figured insertion 314.9 ps, skew 44.5 ps
+   eco: round 1: setup +25.3 ps, hold +7.7 ps, 0 slew and 0 capacitance misses, 0 unbuffered output ports
+
+The routed database missed hold by 5.4 ps, so the ECO ran one repair
+round with a full reroute, and nothing was left to repair after it. The
+clock ECO found the routed tree within its bounds. The stage figures are
+given below.
+
+================================ ============ ============ ==========================
+Stage                            Setup (ps)   Hold (ps)    Note
+================================ ============ ============ ==========================
+Clock tree (estimate)            +10.4        +7.4         1,718 hold buffers
+Global route, repaired           +25.2        +11.3        752 hold buffers more
+Detailed route (extracted)       +19.2        -5.4         0 router violations
+ECO, round 1                     +25.3        +7.7         full reroute
+Sign-off                         +25.3        +7.7         SS and FF, both modes
+================================ ============ ============ ==========================
+
+The worst setup path at SS runs from engine 0's ``rd_ready`` to the
+classifier's ``event_map[36]``, and the worst hold path at FF, the same in
+both modes, from ``older_entry[12]`` to ``last_entry[12]`` in engine 0.
+Both are in ``runs/split-clock-signoff-predict-paths.txt``. The layout is
+in ``runs/split-clock-signoff-predict.png``, the track usage in
+``runs/split-clock-signoff-predict-congestion.png`` (busiest tiles: M4
+76.3%, M3 66.3%, M6 63.4%).
+
+The revision's figures before and after are given below.
+
+================================= ==================== ====================
+Figure                            clock-eco-signoff    split-clock-signoff
+================================= ==================== ====================
+Insertion, skew (tree, estimate)  384.5 ps, 50.8 ps    325.4 ps, 33.7 ps
+Insertion, skew (final)           346.1 ps, 48.8 ps    314.9 ps, 44.9 ps
+Setup slack, SS (func / shift)    +23.1 ps / +50.3 ps  +25.3 ps / +34.6 ps
+Hold slack, FF (func / shift)     +7.0 ps / +7.0 ps    +7.7 ps / +7.7 ps
+Port skew at SS (core_clk)        21.0 ps              19.4 ps
+Clock-pin slew at TT              41.7 ps              39.4 ps
+Hold buffers (tree, routed, ECO)  2,792, 3,792, 3,892  1,718, 2,470, 2,620
+Placed cells, cell area           56,056, 7,461 um2    54,751, 7,366 um2
+Wire length                       414,524 um           409,514 um
+Power on the workload             97.6 mW              97.7 mW
+Utilization (ECO database)        51.7%                51.0%
+Router violations, DRC, LVS       0, pass, pass        0, pass, pass
+================================= ==================== ====================
+
+The hold buffers of the revision now number about those of the base
+(2,634 at its ECO database). The 1,258 more of run ``clock-eco-signoff``
+came with its tree: functional registers took 536 at the ECO database
+against 1,368, and scan inputs 824 against 1,177. By endpoint, the new
+counts are below.
+
+======================== ============ ============ ============
+Endpoint                 Tree         Routed       ECO
+======================== ============ ============ ============
+SRAM input               1,002        1,132        1,258
+Functional register      388          523          536
+Scan input               325          813          824
+Scan enable and gate     3            2            2
+Total                    1,718        2,470        2,620
+======================== ============ ============ ============
+
+6. Prediction Project Checks
+============================
+
+The project's scripts gave the following results. ``make signoff``
+exited with status 2, since the utilization check fails on both
+revisions.
+
+========================================= ==================== ==========================
+Item                                      Figure               Result
+========================================= ==================== ==========================
+Four-state reset (patched RTL)            pass                 pass
+Scan shift of 16 chains                   pass                 pass
+core_clk insertion, skew (tree)           325.4 ps, 33.7 ps    pass
+core_clk insertion, skew (final)          314.9 ps, 44.9 ps    pass
+SLVT share                                1.0%                 pass
+Utilization (ECO database)                51.0%                fail (52% to 56%)
+Region densities (ECO database)           44.9% to 57.9%,      pass
+                                          classifier 53.8%
+Floorplan, scan and settings              every item met       pass
+Pin comparison with the base              0 differences        pass
+========================================= ==================== ==========================
+
+``runs/pin_comparison.rst`` was written again from the two final
+databases and is unchanged. The utilization fell from 51.7% with the 1,272
+fewer hold buffers, and stays a listed miss (``predict_utilization_routed``).
+
+7. ECO Wire Removal
+===================
+
+Runs ``closure-signoff`` and ``clock-eco-signoff`` logged ``wires of 0
+nets removed`` in their second ECO round. A probe on run
+``clock-eco-signoff``'s first-round database opened it, started
+incremental global routing, put a buffer on three loads of ``net3722``,
+legalized and ended incremental global routing, checking the net's
+detailed wire after each step. The wire was there until
+``global_route -end_incremental``, which removed it. The changed nets of
+a later round therefore have no wire left when ``flow/eco.tcl`` looks for
+one, and the detailed router routes them in full, so the count of 0 is
+expected and the removal in ``flow/eco.tcl`` is redundant after the first
+round. The probe script was not kept.
+
+8. Not Checked
+==============
+
+- The base was not run with the revision's clock-tree rules; its frozen
+  tree meets the target (339.7 ps at the tree, 332.2 ps final).
+- The clock report at the tree stage rests on the placement estimate, as
+  before; the final database is extracted.
+- Figures that rest on the SRAMs' typical-only views are estimates. DRC
+  ran on the windows that ``signoff`` draws, not on the whole die.
+- Why the routed database missed hold by 5.4 ps, against +11.3 ps after
+  the global-route repair, was not traced; the ECO round repaired it.

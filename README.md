@@ -18,15 +18,15 @@ prediction by ECO in the same outline, pins, macros and supply straps.
 RTL freeze was declared at commit `0be38c7`. One RTL change followed, in
 commit `2a7627a`: each engine's readout maps got a clock gate of their
 own, since run `clean-signoff` showed engine 0's gated tree spanning the
-core to reach them. The figures below come from run `clock-eco-signoff`
-(`runs/clock-eco-signoff.rst`): `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout of commit `e7b2d49`, on a copy of the build folder of run
-`wide-clock-signoff` (`runs/wide-clock-signoff.rst`), which had built
-every stage from an empty folder. Against that run only the ECO stage
-had changed, so make ran the ECO and every later stage of both
-revisions again. The base's final DEF and netlist came out byte-equal to
-that run's, and its figures are unchanged. `runs/signoff.csv` is the
-file that the run wrote for both revisions.
+core to reach them. The figures below come from run `split-clock-signoff`
+(`runs/split-clock-signoff.rst`): `make signoff SIGNOFF_ARGS=--record` in
+a clean checkout of commit `c98ed26`, on a copy of the build folder of
+run `clock-eco-signoff`. Against that run only the prediction revision's
+clock-tree stage had changed, so make ran that stage and every later one
+of the revision again, and kept every base stage. Run
+`wide-clock-signoff` (`runs/wide-clock-signoff.rst`) had built every kept
+stage from an empty folder. `runs/signoff.csv` is the file that the run
+wrote for both revisions.
 
 - **Base revision: `SIGNOFF PASS`** from `signoff run signoff/tfm.toml`,
   with 28 checks passed and none open.
@@ -34,50 +34,40 @@ file that the run wrote for both revisions.
   signoff/tfm_predict.toml`, with 29 checks passed, its `frozen` check
   among them, and none open.
 
-The prediction revision now meets clock insertion on its final database:
-346.1 ps and 48.8 ps of skew at SS (362.6 ps in run
-`wide-clock-signoff`). The ECO stage reads the routed clock arrivals and
-takes a delay stage out of a tap that routing left late; it took one of
-tap `north0`'s five. Its setup slack went from +5.5 to +23.1 ps.
+The prediction revision now meets clock insertion on both of its
+databases: 325.4 ps and 33.7 ps of skew on the clock-tree database at
+the placement estimate (384.5 ps in run `clock-eco-signoff`), and
+314.9 ps and 44.9 ps of skew on the final database. Its clock-tree stage
+runs a patched copy of the base's script (`eco/50-clock.patch`), which
+splits a clock gate with registers in both bands into one cell for each
+band and starts each delay chain beside its trunk buffer. The revision's
+hold buffers fell from 3,892 to 2,620.
 
-The project's own targets missed, each in `signoff/pending` with its
-cause:
-
-- utilization: base 46.7% against 48% to 52%, prediction 51.7% against
-  52% to 56%. The locked outline was derived from 7,353 um2 of cells,
-  and the base now needs 6,879 um2. No attempt was made, because every
-  way to raise it adds cells that the design does not need or moves the
-  locked outline;
-- clock insertion of the prediction revision on its clock-tree
-  database: 384.5 ps at the placement estimate. Five attempts at the
-  tree are recorded. The estimate is pessimistic for the classifier's
-  tree (359.3 ps estimated, 340.0 ps routed), and the final database
-  meets the target.
+The one project target missed is utilization, on both revisions: base
+46.7% against 48% to 52%, prediction 51.0% against 52% to 56%. It stands
+in `signoff/pending` with its cause. The locked outline was derived from
+7,353 um2 of cells, and the base now needs 6,879 um2. No attempt was
+made, because the requirements ask that every cell serve the function
+and rule out logic added to reach a size, and the outline is locked.
 
 Every other project check passes on both revisions: clock insertion and
-skew on the final databases (base 332.2 ps and 51.2 ps, prediction
-346.1 ps and 48.8 ps), the base's clock-tree database (339.7 ps), scan
-shift through all 16 chains, four-state reset, SLVT share, region
-densities, the floorplan check, and the pin-by-pin comparison
-(`runs/pin_comparison.rst`: outline and all 259 pins equal). The one
-mutant of the prediction revision that no bench run catches is proved
-equivalent at the block (`make predict-mutant-proof`).
+skew on the clock-tree and final databases (base 339.7 ps and 332.2 ps,
+prediction 325.4 ps and 314.9 ps), scan shift through all 16 chains,
+four-state reset, SLVT share, region densities, the floorplan check, and
+the pin-by-pin comparison (`runs/pin_comparison.rst`: outline and all
+259 pins equal). The one mutant of the prediction revision that no bench
+run catches is proved equivalent at the block (`make
+predict-mutant-proof`).
 
-**Release 1.0 is commit `f94add7`** (tag `release-1.0`). `signoff run
---release` passed there on both configurations with nothing open (29
-and 30 checks, the record check included; `runs/clock-eco-signoff.rst`,
-section 5). The release goes on from these databases with the misses
-above listed, as the requirements allow for a listed miss: by the
-requirements' definition **neither revision is signed off**, since the
-utilization check fails on both and the prediction revision's clock
-report fails on its clock-tree database. The utilization miss had no
-attempt, since none is possible without cells that the design does not
-need or a new outline.
+**Release 1.0 is commit `f94add7`** (tag `release-1.0`), made from run
+`clock-eco-signoff` with its misses listed (`runs/clock-eco-signoff.rst`,
+section 5). By the requirements' definition **neither revision is signed
+off**, since the utilization check fails on both.
 
 ## Targets
 
 The table gives each target against the measured result of each revision
-(run `clock-eco-signoff`; the base's figures equal those of run
+(run `split-clock-signoff`; the base's figures equal those of run
 `wide-clock-signoff`).
 
 | Target                                  | Limit              | `base`                              | `predict`                          |
@@ -89,22 +79,22 @@ The table gives each target against the measured result of each revision
 | Gate-level runs (synthesized, final)    | all pass           | 10 of 10, 10 of 10                  | 12 of 12, 12 of 12                 |
 | Line and branch coverage                | 90%, 90%           | 99.6%, 98.8%                        | 99.3%, 98.2%                       |
 | Mutants caught (all, control)           | 85%, 70%           | 96.7%, 95% (survivors listed)       | 93.3%, 95% (survivors listed; one proved equivalent) |
-| Setup WNS at SS, `func` / `shift`       | 0 ps               | +26.6 / +64.4 ps                    | +23.1 / +50.3 ps                   |
-| Hold WNS at FF, `func` / `shift`        | 0 ps               | +5.7 / +5.7 ps                      | +7.0 / +7.0 ps                     |
-| Clock insertion, skew (SS, own script), final database | 350 ps, 80 ps | 332.2 ps, 51.2 ps         | 346.1 ps, 48.8 ps                  |
-| Clock insertion, skew, clock-tree database (estimate) | 350 ps, 80 ps | 339.7 ps, 36.5 ps          | 384.5 ps (miss), 50.8 ps           |
-| Clock-pin slew at TT (`signoff`)        | 60 ps              | 48.0 ps                             | 41.7 ps                            |
+| Setup WNS at SS, `func` / `shift`       | 0 ps               | +26.6 / +64.4 ps                    | +25.3 / +34.6 ps                   |
+| Hold WNS at FF, `func` / `shift`        | 0 ps               | +5.7 / +5.7 ps                      | +7.7 / +7.7 ps                     |
+| Clock insertion, skew (SS, own script), final database | 350 ps, 80 ps | 332.2 ps, 51.2 ps         | 314.9 ps, 44.9 ps                  |
+| Clock insertion, skew, clock-tree database (estimate) | 350 ps, 80 ps | 339.7 ps, 36.5 ps          | 325.4 ps, 33.7 ps                  |
+| Clock-pin slew at TT (`signoff`)        | 60 ps              | 48.0 ps                             | 39.4 ps                            |
 | Slew, capacitance, fanout               | Liberty and SDC    | pass                                | pass                               |
-| Utilization (ECO database)              | 48% to 52%; `predict` 52% to 56% | 46.7% (miss)          | 51.7% (miss)                       |
-| Region densities                        | at most 65%        | 44.9% to 57.3%, classifier 30.4%    | 44.9% to 58.4%, classifier 54.2%   |
+| Utilization (ECO database)              | 48% to 52%; `predict` 52% to 56% | 46.7% (miss)          | 51.0% (miss)                       |
+| Region densities                        | at most 65%        | 44.9% to 57.3%, classifier 30.4%    | 44.9% to 57.9%, classifier 53.8%   |
 | Classifier region                       | at least 2,750 um2 | 2,803 um2                           | 2,803 um2                          |
-| SLVT share                              | at most 35%        | 1.1%                                | 0.9%                               |
+| SLVT share                              | at most 35%        | 1.1%                                | 1.0%                               |
 | Static IR drop per rail                 | at most 3%         | pass                                | pass                               |
 | Router violations, DRC                  | none, clean        | 0, pass                             | 0, pass                            |
 | LVS, equivalence, RTL proof             | clean              | pass                                | pass                               |
 | Scan shift through every chain          | every chain        | 16 of 16                            | 16 of 16                           |
 | Control outputs known after reset       | none unknown       | pass                                | pass (patched RTL)                 |
-| Power on the workload (`signoff`)       | a figure           | 97.2 mW                             | 97.6 mW                            |
+| Power on the workload (`signoff`)       | a figure           | 97.2 mW                             | 97.7 mW                            |
 
 ## Project checks
 
@@ -115,7 +105,7 @@ self-test named beside it or, for the clock report, on a real miss.
 
 | Check                                   | Script                            | Self-test                                  |
 |-----------------------------------------|-----------------------------------|--------------------------------------------|
-| Clock insertion and skew at SS          | `scripts/clock_report.tcl`        | fails on a real miss: the prediction tree of runs `closure-signoff` and `wide-clock-signoff` |
+| Clock insertion and skew at SS          | `scripts/clock_report.tcl`        | fails on a real miss: the prediction tree of runs `closure-signoff`, `wide-clock-signoff` and `clock-eco-signoff` |
 | Utilization band and region densities   | `scripts/check_utilization.tcl`   | `make check-utilization-selftest` (below, above, unrouted) |
 | SLVT share                              | `scripts/vt_share.tcl`            | `make vt-share-selftest`                   |
 | Scan shift through every chain          | `tb/tfm_scan_tb.v` (`make scan-shift`) | `make scan-shift-selftest`            |
