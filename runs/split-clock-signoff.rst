@@ -230,7 +230,24 @@ one, and the detailed router routes them in full, so the count of 0 is
 expected and the removal in ``flow/eco.tcl`` is redundant after the first
 round. The probe script was not kept.
 
-8. Not Checked
+8. Release
+==========
+
+The run's records were committed as ``16d5a4b``, and its checkout was
+brought to that commit, which changes no input of any stage. ``signoff
+run --release`` was then run on both configurations there, each with an
+output folder of its own, on the databases of this run:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tfm_predict: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``record`` check passed on both (20 of 20 items). Commit ``16d5a4b``
+is release 1.1. The utilization targets stay in ``signoff/pending``, so
+by the requirements' definition neither revision is signed off.
+
+9. Not Checked
 ==============
 
 - The base was not run with the revision's clock-tree rules; its frozen

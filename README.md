@@ -59,10 +59,16 @@ the pin-by-pin comparison (`runs/pin_comparison.rst`: outline and all
 run catches is proved equivalent at the block (`make
 predict-mutant-proof`).
 
-**Release 1.0 is commit `f94add7`** (tag `release-1.0`), made from run
-`clock-eco-signoff` with its misses listed (`runs/clock-eco-signoff.rst`,
-section 5). By the requirements' definition **neither revision is signed
-off**, since the utilization check fails on both.
+**Release 1.1 is commit `16d5a4b`** (tag `release-1.1`), the records of
+run `split-clock-signoff`. `signoff run --release` passed there on both
+configurations with nothing open (29 and 30 checks, the record check
+included; `runs/split-clock-signoff.rst`, section 8). It replaces release
+1.0 (commit `f94add7`, run `clock-eco-signoff`). The utilization miss
+stays listed. The requirements let a release go on past a target that
+three attempts have missed, and this one had none, for the reason given
+above, so the release rests on that reason. By the requirements'
+definition **neither revision is signed off**, since the utilization
+check fails on both.
 
 ## Targets
 
