@@ -43,9 +43,9 @@ The wire from the first to the second east trunk stage (101 um) read
 20.4 ps at base and 46.9 ps in the revision. The revision places engine
 0's gate and the statistics gate at x = 87 um, within reach of the first
 trunk stage, and delay matching builds each delay chain beside its tap.
-Both chains therefore hung on that trunk net about 60 um east of its
-driver, with stubs 40 um long, and every tap on the later stage came
-about 25 ps late. The later stage drove ten loads as far as x = 200 um.
+Both chains therefore hung on that trunk net 57 um east of its driver,
+on stubs of 40 and 15 um, and the later stage read 24 ps later at its
+input and 32 ps later at its output. The later stage drove ten loads as far as x = 200 um.
 
 The classifier's gate drove 1,675 registers, of which 613 lay in the
 south band beside engine 1's banks, so one tree spanned the height of
@@ -91,9 +91,10 @@ beside the trunk drove its 75 um branch and added 52 ps for a 24 ps
 step, so matching took the stage out and put it back. The stronger first
 stage and the rule against adding a stage again ended the swing. A trial
 that placed the first stage a third of the way to the tap read 348.1 ps.
-A trial that sent the builder's one clone to its own gate's leaves read
-339.6 ps, since that register lay 40 um from them; the nearest leaf of
-the gates with the same enable is 325.4 ps.
+The tree builder cloned one gate for one register. Sent to its own
+gate's leaves, which lay more than 40 um away, the register got a leaf
+buffer of its own and the trial read 339.6 ps; sent to the nearest leaf
+of any gate with the same enable, it read 325.4 ps.
 
 The trunk arrivals of the run's clock-tree database are given below.
 
