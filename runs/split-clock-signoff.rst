@@ -257,5 +257,12 @@ by the requirements' definition neither revision is signed off.
   before; the final database is extracted.
 - Figures that rest on the SRAMs' typical-only views are estimates. DRC
   ran on the windows that ``signoff`` draws, not on the whole die.
-- Why the routed database missed hold by 5.4 ps, against +11.3 ps after
-  the global-route repair, was not traced; the ECO round repaired it.
+- The routed database's hold miss was read after the run, with its
+  SPEF at FF: the worst path runs from ``u_stats.g_bank[0].u_bank.write_data[7]``,
+  clocked through the statistics gate at 165.3 ps, to the SRAM input
+  ``wd_in[7]`` of statistics bank 4, clocked from tap ``north1`` at
+  198.0 ps, against the SRAM's 50 ps hold time. Two more SRAM inputs of
+  history bank 2 missed by 2.8 and 1.7 ps. These are SRAM inputs whose
+  launch and capture clocks have different roots, the largest class of
+  hold buffers. Why the global-route estimate read +11.3 ps there was not
+  traced.
