@@ -39,8 +39,10 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# The platform estimates clock wires at 51 ohm/um. The tree runs on M5
-# and above, whose resistance is about 19 ohm/um.
+# The platform estimates clock wires at 51 ohm/um. Every clock net is
+# estimated here on M5, at about 19 ohm/um. The router keeps trunk and
+# branch nets on M4 to M7, but takes most leaf wire on M2 and M3, at 36
+# to 46 ohm/um (see route.tcl), so the estimate is fast for leaf nets.
 set_wire_rc -clock -layer M5
 
 set dont_use_lib_cells [get_lib_cells $dont_use_cells]
