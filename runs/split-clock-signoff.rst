@@ -264,5 +264,66 @@ by the requirements' definition neither revision is signed off.
   198.0 ps, against the SRAM's 50 ps hold time. Two more SRAM inputs of
   history bank 2 missed by 2.8 and 1.7 ps. These are SRAM inputs whose
   launch and capture clocks have different roots, the largest class of
-  hold buffers. Why the global-route estimate read +11.3 ps there was not
-  traced.
+  hold buffers. Section 10 traces why the global-route estimate read
+  +11.3 ps.
+
+10. Read After the Run
+======================
+
+Two figures of the prediction revision were read again on this run's
+databases, with OpenROAD scripts that open a database, read its SPEF or
+its global routes, and report one path. The scripts were not kept; the
+commands below name what they read.
+
+Shift-mode setup, +50.3 ps in run ``clock-eco-signoff`` and +34.6 ps here.
+The worst path of the ``shift`` report is not a scan path: it is the
+register-clock crossing ``u_regs.block[5]`` to ``u_regs.miss_count[31]``
+under the constraints' one-period ``set_max_delay``, in the ``path delay``
+group, which the ``func`` report holds as well with the same slack. The
+path was timed at SS on both final databases with their ``tfm_slow.spef``
+views (the scripts reproduce the sign-off figures, +50.3 and +34.6 ps):
+
+.. code-block:: text
+
+   u_regs.miss_count[31]  clock-eco-signoff  +58.0 ps   split-clock-signoff  +34.6 ps
+   u_regs.hit_count[102]  clock-eco-signoff  +50.3 ps   split-clock-signoff  +45.8 ps
+
+On both databases the worst path to ``miss_count[31]`` keeps the same
+cell names and sizes for its first four gates and its last twelve;
+between them it runs through one of two ``AND3x1`` and ``OR5x1``
+branches into the same ``AND2x2``. Its arrival grew by 23.4 ps, all of it
+wire load: the ``AND4x1`` net 8.1 to 9.0 fF (+3.9 ps), the ``AND3x1_SL``
+net with 9 loads 10.1 to 11.7 fF (+4.1 ps), the other branch (+6.4 ps),
+and about 1 ps on most other stages. Every
+later stage routed the revision again after its tree changed, and a path
+above the repair margins (25 ps at global route, 10 ps at the ECO) is
+left as it is routed. So this figure moves with routing within those
+margins, and nothing in the tree change acts on it.
+
+Global-route hold estimate, +11.3 ps against -5.4 ps routed. The worst
+routed hold path (statistics bank 0's ``write_data[7]`` to ``wd_in[7]`` of
+the statistics bank 4 SRAM) was timed at FF on
+``global_route_repaired.odb`` with its stored global routes
+(``estimate_parasitics -global_routing``, the design's worst hold
+reproduced at +11.3 ps) and on ``routed.odb`` with ``eco_routed.spef``:
+
+.. code-block:: text
+
+                                    global route   routed (SPEF)   change
+   launch clock at the register     164.7 ps       165.3 ps        +0.6 ps
+   clock-to-output (QN net)         52.0 ps        45.4 ps         -6.6 ps  (10.0 -> 6.9 fF)
+   inverter to the SRAM input       40.7 ps        32.9 ps         -7.8 ps  (19.5 -> 16.7 fF)
+   capture clock at the SRAM        191.2 ps       198.0 ps        +6.8 ps
+   slack                            +15.1 ps       -5.4 ps         -20.5 ps
+
+Two thirds of the difference is data-net capacitance, which the global
+route estimate reads 17 to 45% above the extraction on these two short
+nets; a third is the trunk: the wire from ``clock_trunk_1`` to
+``clock_trunk_2`` (in the ``clock_trunk_2`` line, 41.7 against 48.1 ps)
+and into ``clock_tap_north1`` (18.0 against 21.4 ps) is slower extracted
+than estimated. Both errors shorten the hold slack of an SRAM input whose
+capture clock comes from a later trunk stage than its launch clock. The
+repair at global route keeps 12 ps of hold margin, and this path had
+15.1 ps, so it was not touched. The ECO stage repairs such misses on the
+extracted database, as it did in this run. A larger hold margin at global
+route for this class alone was not tried.
