@@ -6,33 +6,9 @@
 # Usage: openroad -no_init -exit scripts/check_utilization.tcl with
 # TFM_DB naming the database (default build/flow/routed.odb).
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
-source [file join [file dirname [info script]] .. flow settings_layout.tcl]
-source $project_root/flow/geometry.tcl
-set db_file [expr {[info exists ::env(TFM_DB)] ? $::env(TFM_DB) : "$build_dir/routed.odb"}]
-if {![file exists $db_file]} {
-    puts "FAIL database $db_file is missing"
-    exit 1
-}
-read_db $db_file
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set failures 0
-
-proc item {name pass figure} {
-    global failures
-    puts [format "%-4s %-40s %s" [expr {$pass ? "ok" : "FAIL"}] $name $figure]
-    if {!$pass} { incr failures }
-}
-proc um {value} { expr {$value / double($::dbu)} }
-proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
-proc overlap {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    set w [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
-    set h [expr {min($ay2, $by2) - max($ay1, $by1)}]
-    expr {($w > 0 && $h > 0) ? $w * $h : 0.0}
-}
+set default_db routed.odb
+set item_width 40
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ------------------------------------------------------------------
 # Cells
