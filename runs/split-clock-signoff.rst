@@ -251,8 +251,10 @@ by the requirements' definition neither revision is signed off.
 9. Not Checked
 ==============
 
-- The base was not run with the revision's clock-tree rules; its frozen
-  tree meets the target (339.7 ps at the tree, 332.2 ps final).
+- The base was not run with the revision's clock-tree rules in this run;
+  its frozen tree meets the target (339.7 ps at the tree, 332.2 ps
+  final). A later trial at the tree stage is in run record
+  ``rebuild-signoff``, section 5.
 - The clock report at the tree stage rests on the placement estimate, as
   before; the final database is extracted.
 - Figures that rest on the SRAMs' typical-only views are estimates. DRC

@@ -18,15 +18,15 @@ prediction by ECO in the same outline, pins, macros and supply straps.
 RTL freeze was declared at commit `0be38c7`. One RTL change followed, in
 commit `2a7627a`: each engine's readout maps got a clock gate of their
 own, since run `clean-signoff` showed engine 0's gated tree spanning the
-core to reach them. The figures below come from run `split-clock-signoff`
-(`runs/split-clock-signoff.rst`): `make signoff SIGNOFF_ARGS=--record` in
-a clean checkout of commit `c98ed26`, on a copy of the build folder of
-run `clock-eco-signoff`. Against that run only the prediction revision's
-clock-tree stage had changed, so make ran that stage and every later one
-of the revision again, and kept every base stage. Run
-`wide-clock-signoff` (`runs/wide-clock-signoff.rst`) had built every kept
-stage from an empty folder. `runs/signoff.csv` is the file that the run
-wrote for both revisions.
+core to reach them. The figures below come from run `rebuild-signoff`
+(`runs/rebuild-signoff.rst`): `make signoff SIGNOFF_ARGS=--record` in a
+clean checkout of commit `389668a` with an empty build folder, so every
+stage of both revisions was built from the committed files. It gave the
+same figures as run `split-clock-signoff` (`runs/split-clock-signoff.rst`),
+whose records are release 1.1: the same `runs/signoff.csv`, identical
+netlists, DEF, Liberty and LEF views, SPEF equal apart from its date line,
+and GDS equal by KLayout's layout comparison. `runs/signoff.csv` is the
+file that the run wrote for both revisions.
 
 - **Base revision: `SIGNOFF PASS`** from `signoff run signoff/tfm.toml`,
   with 28 checks passed and none open.
@@ -55,15 +55,18 @@ skew on the clock-tree and final databases (base 339.7 ps and 332.2 ps,
 prediction 325.4 ps and 314.9 ps), scan shift through all 16 chains,
 four-state reset, SLVT share, region densities, the floorplan check, and
 the pin-by-pin comparison (`runs/pin_comparison.rst`: outline and all
-259 pins equal). The one mutant of the prediction revision that no bench
-run catches is proved equivalent at the block (`make
-predict-mutant-proof`).
+259 pins equal). Of the three mutants of the prediction revision that no
+bench run catches, two are the base's survivors, and the third is proved
+equivalent at the block (`make predict-mutant-proof`).
 
 **Release 1.1 is commit `16d5a4b`** (tag `release-1.1`), the records of
 run `split-clock-signoff`. `signoff run --release` passed there on both
 configurations with nothing open (29 and 30 checks, the record check
 included; `runs/split-clock-signoff.rst`, section 8). It replaces release
-1.0 (commit `f94add7`, run `clock-eco-signoff`). The utilization miss
+1.0 (commit `f94add7`, run `clock-eco-signoff`). Run `rebuild-signoff`
+rebuilt the release's databases from an empty folder at commit `389668a`,
+which differs from `16d5a4b` in one comment of `flow/open.tcl`, the
+README and a run record; no new release was made for it. The utilization miss
 stays listed. The requirements let a release go on past a target that
 three attempts have missed, and this one had none, for the reason given
 above, so the release rests on that reason. By the requirements'
@@ -73,8 +76,8 @@ check fails on both.
 ## Targets
 
 The table gives each target against the measured result of each revision
-(run `split-clock-signoff`; the base's figures equal those of run
-`wide-clock-signoff`).
+(run `rebuild-signoff`; the figures equal those of runs
+`split-clock-signoff` and, for the base, `wide-clock-signoff`).
 
 | Target                                  | Limit              | `base`                              | `predict`                          |
 |-----------------------------------------|--------------------|-------------------------------------|------------------------------------|
