@@ -60,9 +60,7 @@ if {![info exists ::tfm_view_without_drivers]} {
 
 set_load 4 [all_outputs]
 set_load 5 [get_ports {mask_valid mask_data[*] mask_channel[*] mask_last}]
-if {$tfm_mode eq "func"} {
-    set_load 2 [get_ports bin_ready]
-}
+set_load 2 [get_ports bin_ready]
 
 # ------------------------------------------------------------------
 # Port timing

@@ -139,7 +139,7 @@ Clock     Ports                                   Input,     Input,     Output, 
 ========= ======================================= ========== ========== ========== ==========
 core_clk  ``bin_valid``, ``bin_data``,            420 ps     420 ps
           ``bin_channel``, ``bin_last``
-core_clk  ``bin_ready``                                                 420 ps     470 ps
+core_clk  ``bin_ready``                                                 420 ps     420 ps
 core_clk  ``mask_ready``                          470 ps     470 ps
 core_clk  ``mask_valid``, ``mask_data``,                                470 ps     470 ps
           ``mask_channel``, ``mask_last``
@@ -154,7 +154,7 @@ reg_clk   ``scan_out[15]``                                              470 ps  
 ========= ======================================= ========== ========== ========== ==========
 
 Every output is loaded with 4 fF, except the mask link outputs (5 fF) and
-``bin_ready`` in ``func`` (2 fF). For its own sign-off the block drives
+``bin_ready`` (2 fF) in both modes. For its own sign-off the block drives
 every input with a ``BUFx2_ASAP7_75t_R``. The timing views are written
 without that driving cell, which the chip level adds back as its real
 driver. A chip session that reads ``tfm_func.sdc`` or ``tfm_shift.sdc``

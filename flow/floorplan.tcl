@@ -12,7 +12,8 @@ source $project_root/flow/geometry.tcl
 
 # An estimate from the synthesized cells at the target utilization, with
 # about 12% more for taps, hold and clock buffers, is printed beside the
-# frozen core. It is not the outline, which came from a routed database.
+# core of the layout settings. It is not the outline, which holds the
+# closed base revision's routed cells at 50%.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -28,7 +29,7 @@ set derived_area [expr {$macro_area + 1.12 * $cell_area / $target_util}]
 set derived_height [expr {sqrt($derived_area / 1.6)}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, estimated core %.0f um2 (%.1f x %.1f um at 1.6:1)" \
     $cell_area $macro_area $derived_area [expr {1.6 * $derived_height}] $derived_height]
-puts [format "outline: frozen core %.3f x %.3f um = %.0f um2" $core_width $core_height \
+puts [format "outline: core %.3f x %.3f um = %.0f um2" $core_width $core_height \
     [expr {$core_width * $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \

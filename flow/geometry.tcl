@@ -119,7 +119,11 @@ for {set k 0} {$k < $engine_count} {incr k} { dict set region_limit engine$k {0.
 if {[info exists ::env(TFM_REVISION)] && $::env(TFM_REVISION) eq "predict"} {
     dict set region_limit classify {0.0 0.65}
 }
-set classify_min_area 2750.0
+# The prediction revision's classifier cells measured 1,508 um2 (53.8%
+# of 2,803 um2 on the ECO database of run split-clock-signoff). With 5%
+# more for repair in a smaller outline, 65% needs 1,583 / 0.65 = 2,436
+# um2: the floor is 2,450 um2.
+set classify_min_area 2450.0
 
 # ------------------------------------------------------------------
 # Pin sides: group {edge from to} in um along the edge

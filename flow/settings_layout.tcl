@@ -7,12 +7,18 @@
 # Floorplan
 # ------------------------------------------------------------------
 
-# Core of 4,204 sites by 526 rows (227.016 x 142.020 um), the outline
-# frozen at RTL freeze from the routed cells at 50% utilization
+# Core of 4,106 sites by 524 rows (221.724 x 141.480 um, die 226.044 x
+# 145.800 um). The outline holds the closed base revision's 6,879 um2 of
+# cells at 50% beside 17,497 um2 of macros (a core of 31,255 um2). At
+# that area, 524 rows is the tallest core whose die keeps the aspect
+# ratio at 1.55 or more, since the north band's height sets the writer
+# strip under the statistics banks; 4,106 sites is the narrowest width
+# at that height (1.5504:1, 31,370 um2, 49.6% at the closed base's
+# cells). The specification's floorplan section derives it.
 set site_width       0.054
 set row_height       0.270
-set core_sites       4204
-set core_rows        526
+set core_sites       4106
+set core_rows        524
 set core_margin      2.160
 set target_util      0.50
 set utilization_band {0.48 0.52}

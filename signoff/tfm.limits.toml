@@ -43,7 +43,7 @@ uncertainty_ns = [0.008, 0.028]
 
 [[timing.port]]
 name      = "bin_*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.420]
 output_ns = [0.0, 0.420]
 driver    = "BUFx2_ASAP7_75t_R"
@@ -51,7 +51,7 @@ load_ff   = 2
 
 [[timing.port]]
 name      = "mask_*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 driver    = "BUFx2_ASAP7_75t_R"
@@ -99,14 +99,15 @@ value  = "bench_refresh_cycles / bench_refresh_symbols"
 max    = 22246
 
 # ------------------------------------------------------------------
-# Outline, fixed at RTL freeze
+# Outline
 # ------------------------------------------------------------------
 
-# 50% standard-cell utilization at the base revision, about 1.6:1
+# 50% standard-cell utilization of the closed base revision, about 1.6:1
+# (6,879 um2 of cells beside 17,497 um2 of macros)
 [[goal]]
 figure = "die_area_um2"
-min    = 33700
-max    = 33900
+min    = 32550
+max    = 33150
 
 [[goal]]
 figure = "die_aspect_ratio"
