@@ -42,7 +42,7 @@ early: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: model-test cases four-state function predict-cases predict-bench predict-mutant-proof place early check-floorplan check-floorplan-selftest check-history-tiles check-history-tiles-selftest
+ci: model-test cases four-state function predict-cases predict-bench predict-mutant-proof predict-p1-proof place early check-floorplan check-floorplan-selftest check-history-tiles check-history-tiles-selftest
 
 clean:
 	rm -rf build/*

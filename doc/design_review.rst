@@ -127,9 +127,10 @@ plan, section 6).
        spacing 40 and armed a false prediction
      - medium
      - The load saturates at 64 (section 12.7)
-     - Not covered. The testbench fails any schedule with a symbol that
-       no pass reads, so no run reaches the case, and no other check of
-       it is in the repository
+     - ``make predict-p1-proof``, a proof by induction that the counter
+       holds the distance from the last event saturated at 64, which fails
+       on a copy with a 7-bit load (verification plan, section 6.5). No
+       bench run reaches the case
    * - P2
      - A stall of 4,096 symbols or more made an old prediction look
        current, since ages are 12-bit

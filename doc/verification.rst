@@ -486,6 +486,37 @@ alone is told apart in seven clocks: a header from engine 0 with
 step in the mutant. The proof covers the classifier RTL, not the
 netlist, and scan unload of ``engine_part`` after a reset is outside it.
 
+The saturated load of the distance counter (design review, finding P1) is
+reached by no bench run, because the testbench fails any schedule with a
+symbol that no pass reads. ``make predict-p1-proof`` proves it on the
+patched classifier with two engines (``eco/proof/p1_saturation.sv``). The
+clock gate is modelled as in the miter with its SE pin free, reset is
+asserted in the first clock, and every other input is free. The proof
+keeps its own distance from the last event, loaded from
+``(n - u - E) mod 4096`` in the load clock, set to 1 by an event and
+counted up at every other stepped row without a wrap. It asserts that the
+counter equals this distance saturated at 64 in every clock of the step
+and of the age check, and that every event leaves the spacing, match
+count, hits and misses of the rule of specification section 12.3 with
+this distance. ``eco/proof/derive_p1.sh`` also derives a copy whose load
+keeps the low 7 bits of the distance, which must fail the counter
+assertion. The tasks gave the results below in 44 s.
+
+================ ============================================== =================
+Task             Model                                          Result
+================ ============================================== =================
+``prove``        patched classifier                             PASS, induction
+                                                                at step 3
+``reach``        the same; a load from 138 on a run and an      reached at
+                 event 30 rows later (168 symbols)              step 66
+``unsaturated``  load truncated to 7 bits                       FAIL at step 7,
+                                                                as it must
+================ ============================================== =================
+
+The distance is counted without a wrap, so a stall of 4,096 symbols or
+more (finding P2) is outside the proof. It takes ``n - u`` and ``E`` from
+the classifier's own registers, and covers the RTL, not the netlist.
+
 The outcomes of section 4.3 of the interface datasheet that need a register
 access in an exact clock of a pass are not covered. They are a counter
 write or a ``TRACK_STATE`` read in the clock of a write-back, and

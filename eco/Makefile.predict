@@ -23,7 +23,7 @@ PREDICT_FLOW := FLOW_BUILD=$(PREDICT_BUILD) FLOW_DESIGN=eco/design_predict.json 
 
 .PHONY: predict predict-signoff predict-four-state predict-floorplan-selftest compare-pins compare-pins-selftest \
         predict-hold-buffers \
-        predict-mutant-proof
+        predict-mutant-proof predict-p1-proof
 
 # ------------------------------------------------------------------
 # Build
@@ -87,6 +87,28 @@ predict-mutant-proof: predict-src
 	cd $(PREDICT_PROOF) && if sby -f classify_miter.sby free_bmc > free_bmc.log 2>&1; then \
 	    echo "predict-mutant-proof: the miter without the block's reset passed"; exit 1; \
 	fi; grep -q "DONE (FAIL" free_bmc.log || { tail -5 free_bmc.log; exit 1; }; grep "DONE\|failed assertion" free_bmc.log
+
+# The tracking step's distance counter must hold the distance from the
+# last event, loaded from (n - u - E) mod 4096 and saturated at 64, and
+# every event must follow the update rule with that distance. The proof
+# must pass on the patched classifier and fail on the distance assertion
+# in a copy whose load keeps the low 7 bits.
+PREDICT_P1_PROOF := build/predict/p1_proof
+
+predict-p1-proof: predict-src
+	rm -rf $(PREDICT_P1_PROOF)
+	eco/proof/derive_p1.sh $(PREDICT_SRC)/rtl/tfm_classify.sv $(PREDICT_P1_PROOF)
+	cp eco/proof/p1_saturation.sv eco/proof/p1_saturation.sby $(PREDICT_P1_PROOF)/
+	cd $(PREDICT_P1_PROOF) && for task in prove reach; do \
+	    sby -f p1_saturation.sby $$task > $$task.log 2>&1 || { tail -5 $$task.log; echo "predict-p1-proof: $$task did not pass"; exit 1; }; \
+	    grep -q "DONE (PASS" $$task.log || { tail -5 $$task.log; exit 1; }; \
+	    grep "reached cover\|successful proof\|DONE" $$task.log; \
+	done
+	cd $(PREDICT_P1_PROOF) && if sby -f p1_saturation.sby unsaturated > unsaturated.log 2>&1; then \
+	    echo "predict-p1-proof: the unsaturated copy passed"; exit 1; \
+	fi; grep -q "DONE (FAIL" unsaturated.log || { tail -5 unsaturated.log; exit 1; }; \
+	grep -q "failed assertion p1_saturation.distance_held" unsaturated.log || { tail -5 unsaturated.log; exit 1; }; \
+	grep "DONE\|failed assertion" unsaturated.log
 
 PREDICT_PINS_OUT ?= runs/pin_comparison.rst
 
