@@ -84,7 +84,7 @@ proc report_taps {label arrivals} {
 # They are legalized before each measurement, since the moves that
 # legalization makes would otherwise undo the matching.
 proc legal_estimate {} {
-    detailed_placement -max_displacement {2000 400}
+    detailed_placement -max_displacement $::legal_displacement
     estimate_parasitics -placement
 }
 
@@ -121,22 +121,6 @@ proc reference_figures {arrivals} {
         if {$ceiling eq "" || [lindex $figures 2] > $ceiling} { set ceiling [lindex $figures 2] }
     }
     list $target $ceiling
-}
-
-# A stage of a delay chain is taken out, its loads joined to its input
-proc remove_stage {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
 }
 
 set removed_delays 0

@@ -96,31 +96,12 @@ proc clock_eco_candidates {above removed} {
     return $candidates
 }
 
-# Takes a stage out, its loads joined to its input net. The input net
-# keeps its wires, and the output net goes with its wires.
-proc clock_eco_remove {name} {
-    global block
-    set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
 proc clock_eco_spread {values} {
     expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
 proc clock_eco {} {
-    global clock_eco_ceiling_ps clock_eco_skew_ps clock_eco_max_stages
+    global block clock_eco_ceiling_ps clock_eco_skew_ps clock_eco_max_stages
     sta::worst_slack_cmd max
     # Late and mid arrival of each sink, as scripts/clock_report.tcl
     # counts them: the insertion is the latest late arrival, the skew
@@ -181,7 +162,9 @@ proc clock_eco {} {
             break
         }
     }
-    foreach stage [dict keys $removed] { clock_eco_remove $stage }
+    # The input net of a stage keeps its wires, and the output net goes
+    # with its wires.
+    foreach stage [dict keys $removed] { remove_stage [$block findInst $stage] }
     puts [format "eco: clock: %d stages taken out (%s); figured insertion %.1f ps, skew %.1f ps" \
         [dict size $removed] [join [dict keys $removed] ", "] \
         [tcl::mathfunc::max {*}[dict values $late]] [clock_eco_spread [dict values $mid]]]

@@ -10,12 +10,12 @@ source $project_root/flow/geometry.tcl
 set dbu [$block getDbUnitsPerMicron]
 
 proc clock_buffer {name master x y} {
-    global block dbu core_margin
+    global block dbu core_margin site_width row_height
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    set x_dbu [expr {round(($x + $core_margin) * $dbu / (0.054 * $dbu)) * round(0.054 * $dbu) - $width / 2}]
-    set y_dbu [expr {round(floor($y / 0.270) * 0.270 * $dbu + $core_margin * $dbu)}]
+    set x_dbu [expr {round(($x + $core_margin) * $dbu / ($site_width * $dbu)) * round($site_width * $dbu) - $width / 2}]
+    set y_dbu [expr {round(floor($y / $row_height) * $row_height * $dbu + $core_margin * $dbu)}]
     $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus PLACED
     return $inst

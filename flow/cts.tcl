@@ -3,7 +3,8 @@
 # Clock trees, SRAM clock pins and post-tree repair
 # ------------------------------------------------------------------
 
-set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] placed.odb]
+source [file join [file dirname [info script]] settings.tcl]
+set open_db $build_dir/placed.odb
 source [file join [file dirname [info script]] open.tcl]
 source $project_root/flow/settings_clock.tcl
 set block [ord::get_db_block]
@@ -15,18 +16,40 @@ set block [ord::get_db_block]
 # The tree builder would give the macros a tree of their own, clocked
 # well before the flops. Their clock pins are taken off before the tree
 # is built and hung on the nearest leaf of their own clock afterwards.
+# The pins are found by name, so each macro must give exactly the clock
+# pins of its Liberty cell (the register file has two), all connected: a
+# master whose clock pin is named otherwise would keep its own tree.
 set macro_clock_pins {}
+set macro_count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    incr macro_count
+    set master [[$inst getMaster] getName]
+    set liberty_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$liberty_cell eq ""} {
+        puts "cts: FAIL macro [$inst getName] of $master has no Liberty cell"
+        exit 1
+    }
+    set liberty_clocks [lsort [lmap pin [get_lib_pins -of_objects $liberty_cell -filter "is_clock == 1"] {get_name $pin}]]
+    set found {}
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         lappend macro_clock_pins [list $iterm [$net getName]]
+        lappend found [[$iterm getMTerm] getName]
         $iterm disconnect
     }
+    if {![llength $found] || [lsort $found] ne $liberty_clocks} {
+        puts "cts: FAIL macro [$inst getName] of $master: clock pins found {$found}, Liberty clock pins {$liberty_clocks}"
+        exit 1
+    }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+if {!$macro_count} {
+    puts "cts: FAIL no macro found"
+    exit 1
+}
+puts "cts: [llength $macro_clock_pins] clock pins of $macro_count macros taken off the tree"
 
 # ------------------------------------------------------------------
 # Tree
@@ -409,12 +432,12 @@ set_propagated_clock [all_clocks]
 
 # Legalization runs without padding, as in the placement stage, so that
 # the tree's buffers and the registers stay beside their leaves.
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 
 repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
     -max_utilization 90 -repair_tns 100
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -3,7 +3,8 @@
 # Last timing repair on the routed database
 # ------------------------------------------------------------------
 
-set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] routed.odb]
+source [file join [file dirname [info script]] settings.tcl]
+set open_db $build_dir/routed.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 set_propagated_clock [all_clocks]
@@ -45,23 +46,6 @@ proc eco_parasitics {name} {
     }
     read_sdc $open_sdc
     set_propagated_clock [all_clocks]
-}
-
-# Output ports driven straight by logic, as the scan outputs are by
-# their test-mode gates.
-proc unbuffered_outputs {} {
-    global block
-    set unbuffered {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT"} continue
-        set net [$bterm getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                lappend unbuffered [$bterm getName]
-            }
-        }
-    }
-    return $unbuffered
 }
 
 # The misses that the ECO repairs, with the slacks of the view
@@ -182,19 +166,14 @@ proc eco_repair {round} {
     }
     global_route -start_incremental
     set unbuffered [unbuffered_outputs]
-    foreach name $unbuffered {
-        set base [string map {[ _ ] {}} $name]
-        set port_net [[[$block findBTerm $name] getNet] getName]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $port_net] \
-            -buffer_name ${base}_output -net_name ${base}_driven
-    }
+    buffer_outputs $unbuffered
     puts "eco: round $round: [llength $unbuffered] output ports buffered"
     eco_slew_buffers $round
     with_test_mode_free { repair_design -max_utilization 92 -slew_margin 10 -cap_margin 10 }
     set index [expr {min($round, [llength $eco_setup_margins]) - 1}]
     repair_timing -setup -hold -setup_margin [lindex $eco_setup_margins $index] \
         -hold_margin [lindex $eco_hold_margins $index] -max_utilization 92 -repair_tns 100
-    detailed_placement -max_displacement {2000 400}
+    detailed_placement -max_displacement $::legal_displacement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }

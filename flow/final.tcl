@@ -3,7 +3,8 @@
 # Fill, final database, DEF and netlist
 # ------------------------------------------------------------------
 
-set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] eco.odb]
+source [file join [file dirname [info script]] settings.tcl]
+set open_db $build_dir/eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 

@@ -9,21 +9,27 @@
 
 import os
 import re
+import subprocess
 import sys
 
 import klayout.db as db
 
-platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-build = os.environ.get("TFM_BUILD", "build/flow")
-flavours = ["L", "SL", "R"]
-macros = ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_64x64"]
+# Build folder and kit files as the stages take them from settings.tcl,
+# which stops without FLOW_HOME.
+settings = os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl")
+names = ["build_dir", "klayout_tech", "tech_lef", "stdcell_lefs", "macro_lefs", "stdcell_gds"]
+query = f"source {{{settings}}}\n" + "".join(f"puts [join ${name} \\t]\n" for name in names)
+result = subprocess.run(["tclsh", "/dev/stdin"], input=query, capture_output=True, text=True)
+lines = result.stdout.splitlines()
+if result.returncode or len(lines) != len(names):
+    sys.exit(f"gds: cannot read {settings}: {result.stderr.strip()}")
+values = dict(zip(names, (line.split("\t") for line in lines)))
+build = values["build_dir"][0]
 
 tech = db.Technology()
-tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+tech.load(values["klayout_tech"][0])
 options = tech.load_layout_options
-lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in flavours]
-lefs += [os.path.join(platform, "lef", f"{name}.lef") for name in macros]
+lefs = values["tech_lef"] + values["stdcell_lefs"] + values["macro_lefs"]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -35,8 +41,8 @@ top = layout.cell("tfm")
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
-for vt in flavours:
-    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+for gds in values["stdcell_gds"]:
+    layout.read(gds)
 
 streamed = db.Layout()
 streamed.dbu = layout.dbu

@@ -4,17 +4,27 @@
 # ------------------------------------------------------------------
 
 # Every figure is in um, relative to the lower-left corner of the core.
-# The history and statistics bank sizes come from their LEF.
+# The caller must have a database open that holds the macro masters.
 
 set core_width   [expr {$core_sites * $site_width}]
 set core_height  [expr {$core_rows * $row_height}]
 set die_width    [expr {$core_width + 2 * $core_margin}]
 set die_height   [expr {$core_height + 2 * $core_margin}]
 
-set history_size {16.720 84.000}
-set stats_size   {16.720 42.000}
-set row_buffer_size {14.630 6.000}
-set features_size   {8.360 28.000}
+# Width and height of the macro master of a role, from its LEF
+proc macro_size {role} {
+    set name [dict get $::macro_roles $role]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "geometry: macro master $name ($role) is not in the database"
+    }
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+set history_size    [macro_size history]
+set stats_size      [macro_size stats]
+set row_buffer_size [macro_size row_buffer]
+set features_size   [macro_size features]
 
 proc snap_x {x} { expr {round($x / $::site_width) * $::site_width} }
 proc snap_y {y} { expr {round($y / $::row_height) * $::row_height} }

@@ -13,23 +13,27 @@ proc macro_key {name master} {
     set indices [regexp -all -inline {\[([0-9]+)\\?\]} $name]
     set numbers {}
     foreach {whole number} $indices { lappend numbers $number }
-    switch -- $master {
-        fakeram_256x64 {
+    set role ""
+    dict for {candidate role_master} $::macro_roles {
+        if {$role_master eq $master} { set role $candidate }
+    }
+    switch -- $role {
+        stats {
             if {[llength $numbers] != 1} { error "cannot read the channel of $name" }
             return stats/[lindex $numbers 0]
         }
-        fakeram_256x128 {
+        history {
             if {[llength $numbers] == 2} {
                 return history/[expr {[lindex $numbers 0] * $::banks_per_engine + [lindex $numbers 1]}]
             }
             if {[llength $numbers] == 1} { return history/[lindex $numbers 0] }
             error "cannot read the channel of $name"
         }
-        fakeram7_64x28 {
+        row_buffer {
             if {[llength $numbers] != 1} { error "cannot read the engine of $name" }
             return row_buffer/[lindex $numbers 0]
         }
-        fakeregfile_64x64 {
+        features {
             if {[llength $numbers] != 1} { error "cannot read the engine of $name" }
             return features/[lindex $numbers 0]
         }
@@ -37,7 +41,11 @@ proc macro_key {name master} {
     error "unexpected macro master $master"
 }
 
-set expected_count [list fakeram_256x64 8 fakeram_256x128 8 fakeram7_64x28 $engine_count fakeregfile_64x64 $engine_count]
+set expected_count [list \
+    [dict get $macro_roles stats]      8 \
+    [dict get $macro_roles history]    8 \
+    [dict get $macro_roles row_buffer] $engine_count \
+    [dict get $macro_roles features]   $engine_count]
 set macro_inst [dict create]
 set found_count [dict create]
 foreach inst [$block getInsts] {

@@ -67,3 +67,46 @@ proc with_test_mode_free {script} {
     set_case_analysis 0 [get_ports test_mode]
     return $result
 }
+
+# Output ports driven straight by logic, as the scan outputs are by
+# their test-mode gates
+proc unbuffered_outputs {} {
+    set unbuffered {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend unbuffered [$bterm getName]
+            }
+        }
+    }
+    return $unbuffered
+}
+
+# One buffer for each named output port, named after the port
+proc buffer_outputs {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set base [string map {[ _ ] {}} $name]
+        set port_net [[[$block findBTerm $name] getNet] getName]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $port_net] \
+            -buffer_name ${base}_output -net_name ${base}_driven
+    }
+}
+
+# A buffer stage taken out of a clock tree, its loads joined to its
+# input net
+proc remove_stage {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}

@@ -48,7 +48,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # them only every 5.4 um: the drop at the engine 0 row buffer was 6 to
 # 12 mV above its neighbours (run route-first). Their own grid puts an
 # M5 pair every 1.08 um over them.
-define_pdn_grid -name small_macros -voltage_domains CORE -macro -cells {fakeram7_64x28 fakeregfile_64x64} \
+define_pdn_grid -name small_macros -voltage_domains CORE -macro \
+    -cells [list [dict get $macro_roles row_buffer] [dict get $macro_roles features]] \
     -halo {0.0 0.0 0.0 0.0}
 add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid small_macros -layers {M4 M5}

@@ -3,7 +3,8 @@
 # Global placement, scan, repair and legalization
 # ------------------------------------------------------------------
 
-set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] floorplan.odb]
+source [file join [file dirname [info script]] settings.tcl]
+set open_db $build_dir/floorplan.odb
 source [file join [file dirname [info script]] open.tcl]
 
 # ------------------------------------------------------------------
@@ -56,27 +57,15 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode \
 # buffer_ports also left the scan outputs, driven by their test-mode AND
 # gates, without a buffer (run route-first). Every output port that
 # logic drives directly gets one here.
-set block [ord::get_db_block]
-set port_buffered 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set net [$bterm getNet]
-    set direct 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
-    }
-    if {!$direct} continue
-    set base [string map {[ _ ] {}} [$bterm getName]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -buffer_name ${base}_output -net_name ${base}_driven
-    incr port_buffered
-}
-puts "place: $port_buffered output ports buffered by hand"
+set unbuffered [unbuffered_outputs]
+buffer_outputs $unbuffered
+puts "place: [llength $unbuffered] output ports buffered by hand"
 
 # Output-port buffers are kept as they are: repair may otherwise remove
 # one as a setup move and leave the port driven by logic. Input buffers
 # stay free, since hold repair inserts its buffers behind them and fails
 # on a port net whose only load it may not touch (RSZ-3009).
+set block [ord::get_db_block]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -111,7 +100,7 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 90 -repair_
 # the padded cells fill 70% of the free rows, and a padded legalization
 # moved repaired cells up to 46 um and read -231 ps of slack.
 set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 

@@ -3,7 +3,8 @@
 # Global routing, repair and detailed routing
 # ------------------------------------------------------------------
 
-set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] cts.odb]
+source [file join [file dirname [info script]] settings.tcl]
+set open_db $build_dir/cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 set_propagated_clock [all_clocks]
@@ -40,7 +41,7 @@ global_route -start_incremental
 with_test_mode_free { repair_design -max_utilization 90 -slew_margin 10 -cap_margin 10 }
 repair_timing -setup -hold -setup_margin $route_setup_margin_ps -hold_margin $route_hold_margin_ps \
     -max_utilization 90 -repair_tns 100
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 
 estimate_parasitics -global_routing

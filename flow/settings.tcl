@@ -8,11 +8,16 @@
 # ------------------------------------------------------------------
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
-if {[info exists ::env(FLOW_HOME)]} {
-    set platform_dir $::env(FLOW_HOME)/platforms/asap7
-} else {
-    set platform_dir /opt/orfs/flow/platforms/asap7
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} {
+    error "settings: FLOW_HOME is not set, and it must name the OpenROAD flow folder that holds platforms/asap7"
 }
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {![file isdirectory $platform_dir]} {
+    error "settings: FLOW_HOME=$::env(FLOW_HOME) has no platforms/asap7"
+}
+
+# A run without TFM_BUILD, such as a stage or check started by hand,
+# reads and writes the base build folder that make uses by default.
 if {[info exists ::env(TFM_BUILD)]} {
     set build_dir [file normalize $::env(TFM_BUILD)]
 } else {
@@ -45,7 +50,13 @@ foreach vt $vt_flavours {
     lappend stdcell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x28 fakeregfile_64x64}
+# SRAM masters by the role that the floorplan gives them
+set macro_roles [dict create \
+    stats       fakeram_256x64 \
+    history     fakeram_256x128 \
+    row_buffer  fakeram7_64x28 \
+    features    fakeregfile_64x64]
+set macro_masters [dict values $macro_roles]
 set macro_lefs {}
 set macro_libs {}
 foreach master $macro_masters {
@@ -68,6 +79,25 @@ proc stdcell_libs {corner {flavours ""}} {
             $lib_dir/asap7sc7p5t_SIMPLE_${name}_${tag}_nldm_211120.lib.gz \
             $lib_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
     }
+    return $files
+}
+
+# Cell layouts for the GDS
+set klayout_tech  $platform_dir/KLayout/asap7.lyt
+set stdcell_gds {}
+foreach vt $vt_flavours {
+    lappend stdcell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# Every kit file that a stage reads, for the stage stamps
+proc kit_files {} {
+    global tech_lef stdcell_lefs macro_lefs macro_libs corner_tag platform_dir klayout_tech stdcell_gds abc_script
+    set files [concat [list $tech_lef] $stdcell_lefs $macro_lefs $macro_libs]
+    foreach corner [dict keys $corner_tag] {
+        lappend files {*}[stdcell_libs $corner]
+    }
+    lappend files $abc_script $platform_dir/setRC.tcl $platform_dir/openRoad/make_tracks.tcl \
+        $platform_dir/rcx_patterns.rules $klayout_tech {*}$stdcell_gds
     return $files
 }
 
@@ -99,5 +129,6 @@ set fill_cells {
 
 set synth_corner     slow
 set synth_period_ps  941
+set abc_script       [file normalize $platform_dir/../../scripts/abc_area.script]
 set abc_driver       BUFx2_ASAP7_75t_L
 set abc_load_ff      3.9

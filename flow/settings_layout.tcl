@@ -48,6 +48,13 @@ set pad_left         1
 set pad_right        1
 set setup_margin_ps  10
 set hold_margin_ps   8
+
+# Legalization may move a cell as far as it needs, since 2000 by 400 um
+# is more than the die and the default reach is 500 sites by 100 rows
+# (27 um each way). Within the default, 27 statistics cells in the
+# narrow pair channels could not be legalized (DPL-0036, run place-two).
+set legal_displacement {2000 400}
+
 # Repair at global route keeps more margin, since sign-off read setup
 # 24 ps and hold 7 ps worse than the global-route estimate (run
 # route-first). The ECO repairs on extracted wires with less.

@@ -92,7 +92,7 @@ set abc_lib_args {}
 foreach lib $map_libs {
     lappend abc_lib_args -liberty $lib
 }
-abc -script $platform_dir/../../scripts/abc_area.script -D $synth_period_ps \
+abc -script $abc_script -D $synth_period_ps \
     -constr $constraint_file {*}$abc_lib_args {*}$dont_use_args
 
 splitnets

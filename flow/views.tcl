@@ -8,7 +8,8 @@
 # the constraints without drivers, which would count into every arc.
 set corner [expr {[info exists ::env(TFM_CORNER)] ? $::env(TFM_CORNER) : "typical"}]
 set flow_corners [list $corner]
-set open_db [file join [expr {[info exists ::env(TFM_BUILD)] ? $::env(TFM_BUILD) : "build/flow"}] final.odb]
+source [file join [file dirname [info script]] settings.tcl]
+set open_db $build_dir/final.odb
 set ::clock_tree_built 1
 set ::tfm_view_without_drivers 1
 set open_sdc [file join [file dirname [info script]] .. constraints tfm_func.sdc]

@@ -9,13 +9,13 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow settings_layout.tcl]
-source $project_root/flow/geometry.tcl
 set db_file [expr {[info exists ::env(TFM_DB)] ? $::env(TFM_DB) : [file join $build_dir $default_db]}]
 if {![file exists $db_file]} {
     puts "FAIL database $db_file is missing"
     exit 1
 }
 read_db $db_file
+source $project_root/flow/geometry.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set failures 0

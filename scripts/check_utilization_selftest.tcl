@@ -5,10 +5,10 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow settings_layout.tcl]
-source $project_root/flow/geometry.tcl
 set db_file [expr {[info exists ::env(TFM_DB)] ? $::env(TFM_DB) : "$build_dir/eco.odb"}]
 set side $::env(TFM_SELFTEST)
 read_db $db_file
+source $project_root/flow/geometry.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/selftest
 
