@@ -761,61 +761,86 @@ density limit of 65% (run ``rebuild-signoff``).
 Utilization is standard-cell area (taps, ties, clock and hold buffers
 included, fill and decap excluded) over the core area less the macro
 area, measured on the routed database. The first outline, about 237 x 148
-um, was estimated from the plan. At RTL freeze the outline was derived
-again from the routed database of run ``clean-signoff``, which held
-7,353 um2 of cells beside 17,497 um2 of macros. A core of
-17,497 + 7,353 / 0.50 = 32,203 um2 at 1.6:1, rounded up to whole sites
-and rows, gives the frozen outline below.
+um, was estimated from the plan. At RTL freeze it was derived from the
+7,353 um2 of cells of run ``clean-signoff``, which carried about 4,500
+hold buffers, and gave a die of 231.336 x 146.340 um (release 1.2).
+Closure brought the hold buffers down to 2,634 and the cells to 6,879 um2
+(run ``flow-hygiene``), so the outline is derived again from the closed
+base at 50%:
+
+   core area = 17,497 + 6,879 / 0.50 = 31,255 um2
+
+The history banks fix the south band at 312 rows, so the north band takes
+the height that the outline leaves, and the writer strip under the 42 um
+statistics banks is its tightest region. The core is therefore made as
+tall as the locked die area and a die of at least 1.55:1 allow near 50%.
+At exactly 31,255 um2 the tallest such core has 523 rows. One row more
+(524 rows) is taken for the strip, and 4,106 sites is the narrowest core
+that keeps the die above 1.55:1 at that height (4,105 sites give exactly
+1.5500). The outline is given in the following table.
 
 ============= ============================ ===========================
 Item          Size                         Sites, rows or area
 ============= ============================ ===========================
-Core          227.016 x 142.020 um         4,204 sites by 526 rows
+Core          221.724 x 141.480 um         4,106 sites by 524 rows
 Core margin   2.160 um on each side
-Die           231.336 x 146.340 um         33,854 um2, 1.58:1
-Free core     14,744 um2                   core less macros
+Die           226.044 x 145.800 um         32,957 um2, 1.550:1
+Free core     13,873 um2                   core less macros
 ============= ============================ ===========================
 
-The base revision must route at 48% to 52% utilization in this outline,
-and the prediction revision, with about 8% more logic, at 52% to 56%.
+At the closed base's cells the outline gives 49.6%, and at the prediction
+revision's 7,524 um2 it gives 54.2%. The base revision must route at 48%
+to 52% utilization in this outline, and the prediction revision at 52% to
+56%.
 
 13.2 Bands and Regions
 ----------------------
 
 The core has two bands. The south band (312 rows, 84.24 um) holds four
-engine tiles of 56.754 um, each with the history bank of its first channel
-mirrored (FN, pins east), the engine logic in a channel of 23.3 um with
+engine tiles of 55.431 um, each with the history bank of its first channel
+mirrored (FN, pins east), the engine logic in a channel of 22.0 um with
 its feature table at the north end, and the history bank of its second
 channel (N, pins west). Banks of neighboring tiles abut on their back
-edges. The north band (214 rows, 57.78 um) holds, from west to east, the
+edges. The north band (212 rows, 57.24 um) holds, from west to east, the
 ingest beside the bin pins, the statistics cluster of eight 256x64 banks
 in facing pairs along the north edge, the history writer in the strip
 between the banks and the band boundary, the register block under its
 pins and the classifier beside the mask pins. The row buffer of each
 engine stands in the strip above its tile.
 
-The north band sets the sizes. It has 15.8 um left under the 42 um
-statistics banks, and the classifier region must hold at least 2,750 um2,
-so that it stays at or below 65% after the prediction revision adds its
-logic there. The region widths below give the classifier 2,803 um2. The
-pair channel of 4 um between facing statistics banks leaves 1.9 um of
-rows between their pin halos.
+The north band sets the sizes. It has 15.12 um left under the 42 um
+statistics banks, of which 14.85 um hold rows, since each bank cuts the
+row under its lower edge. The classifier region must hold at least 2,450
+um2. The prediction revision's cells in the classifier region, of every
+unit, measured 1,508 um2 on the ECO database of run
+``split-clock-signoff``, and with 5% more for repair in the smaller
+outline, 65% needs 1,583 / 0.65 = 2,436 um2. The region widths below give
+the classifier 2,468 um2, which leaves 18 um2 over the floor, so neither
+the statistics pair channels nor the ingest region can grow. The pair
+channel of 4 um between facing statistics banks leaves 1.944 um of rows
+between their pin halos.
+
+The regions and their limits are given in the following table, with the
+free area that the floorplan check measures.
 
 ============== ========================================== =========== ========
 Region         Box                                        Free area   Limit
 ============== ========================================== =========== ========
-Engine k       Channels of its two tiles, south band      3,694 um2   65%
-Ingest         West 18 um of the north band               1,040 um2   65%
-Statistics     Banks and pair channels, north of the      1,871 um2   65%
+Engine k       Channels of its two tiles, south band      3,471 um2   65%
+Ingest         West 18 um of the north band               1,030 um2   65%
+Statistics     Banks and pair channels, north of the      1,830 um2   65%
                strip middle
-History writer Strip south of its middle, under the banks 998 um2     65%
+History writer Strip south of its middle, under the banks 958 um2     65%
 Register block 34 x 18 um in the north-east corner         612 um2     65%
-Classifier     East of the banks, less the register block 2,803 um2   45% base,
+Classifier     East of the banks, less the register block 2,468 um2   45% base,
                                                                       65%
                                                                       predict
 ============== ========================================== =========== ========
 
-Each region's density is measured by the same script as utilization. A
+Each region's density is measured by the same script as utilization,
+over the region's area less its macros. That area includes the pin-edge
+keep-outs and the rows cut under the banks, so 65% of it is about 73% of
+the rows in an engine channel and 84% in the statistics region. A
 partial placement blockage of 55% keeps other units out of the classifier
 region at base.
 

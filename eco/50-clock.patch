@@ -1,6 +1,6 @@
 --- a/flow/clock_balance.tcl
 +++ b/flow/clock_balance.tcl
-@@ -140,7 +140,9 @@
+@@ -124,7 +124,9 @@
  }
  
  set removed_delays 0
@@ -11,15 +11,15 @@
      set arrivals [tap_arrivals]
      report_taps "round $round" $arrivals
      lassign [reference_figures $arrivals] target ceiling
-@@ -151,6 +153,7 @@
-         if {[llength $chain] && [lindex $figures 0] > $target + $delay_step_ps / 2} {
+@@ -140,6 +142,7 @@
+         if {[llength $chain] && ([lindex $figures 0] > $target + $delay_step_ps / 2 || $late)} {
              remove_stage [$block findInst [lindex $chain 0]]
              dict set delay_chains $tap [lrange $chain 1 end]
 +            dict set shortened $tap 1
              incr removed_delays
              set changed 1
              continue
-@@ -162,15 +165,38 @@
+@@ -151,15 +154,38 @@
              set room [expr {int(($ceiling - [lindex $figures 2]) / $delay_step_ps)}]
              set count [expr {min($count, $room)}]
          }
@@ -62,7 +62,7 @@
          }
 --- a/flow/cts.tcl
 +++ b/flow/cts.tcl
-@@ -45,6 +45,51 @@
+@@ -68,6 +68,51 @@
      }
  }
  puts "cts: [llength $gates_before] clock gates on $gate_master"
@@ -114,7 +114,7 @@
  source $project_root/flow/clock_trunk.tcl
  
  # ------------------------------------------------------------------
-@@ -91,21 +136,25 @@
+@@ -114,21 +159,25 @@
      if {![string match ICG* [[$clone getMaster] getName]]} continue
      if {[$clone getName] in $gates_before} continue
      set enable [[$clone findITerm ENA] getNet]
@@ -147,7 +147,7 @@
          exit 1
      }
      set clone_net [[$clone findITerm GCLK] getNet]
-@@ -131,7 +180,7 @@
+@@ -154,7 +203,7 @@
          }
          incr cloned_sinks
      }

@@ -132,7 +132,12 @@ for {set round 0} {$round < 4} {incr round} {
     set changed 0
     foreach {tap figures} $arrivals {
         set chain [expr {[dict exists $delay_chains $tap] ? [dict get $delay_chains $tap] : {}}]
-        if {[llength $chain] && [lindex $figures 0] > $target + $delay_step_ps / 2} {
+        # A tap also loses a stage when its latest sink passed the
+        # ceiling: in run outline-trial the three stages ahead of engine
+        # 0's gate added 80 ps where 72 ps was figured, and its latest
+        # register came 9.4 ps past the ceiling.
+        set late [expr {$balance_under_ceiling && [lindex $figures 2] > $ceiling}]
+        if {[llength $chain] && ([lindex $figures 0] > $target + $delay_step_ps / 2 || $late)} {
             remove_stage [$block findInst [lindex $chain 0]]
             dict set delay_chains $tap [lrange $chain 1 end]
             incr removed_delays

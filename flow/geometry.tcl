@@ -139,9 +139,12 @@ set classify_min_area 2450.0
 # Pin sides: group {edge from to} in um along the edge
 # ------------------------------------------------------------------
 
+# Test pins stand in tile 0's channel, clear of bank 1's pin-edge
+# keep-out and of core_clk at the west end.
+lassign [dict get $tile_channel 0] test_west test_east
 set pin_side [dict create \
     bin      [list left   [expr {$band_y + 2.0}] [expr {$core_height - 2.0}]] \
     mask     [list right  [expr {$band_y + 2.0}] [expr {$core_height - 2.0}]] \
     register [list top    [expr {$register_x + 1.0}] [expr {$core_width - 2.0}]] \
-    test     [list bottom [expr {[lindex $history_size 0] + 3.0}] [expr {[lindex $history_size 0] + 22.0}]]]
+    test     [list bottom [expr {$test_west + 3.0}] [expr {$test_east - $pin_halo - 1.0}]]]
 set clock_pin_x [expr {[lindex $history_size 0] + 1.5}]

@@ -175,6 +175,29 @@ dict for {group patterns} $port_patterns {
     item "pins of $group on the $edge edge" [expr {$count > 0 && ![llength $wrong]}] \
         "$count pins, [llength $wrong] misplaced [lrange $wrong 0 3]"
 }
+# A pin on an edge that a keep-out reaches must stand outside its span,
+# so that its wire does not start along the SRAM's pin edge.
+set pins_in_halo {}
+foreach bterm [$block getBTerms] {
+    set place [pin_place $bterm]
+    if {$place eq ""} continue
+    lassign $place x y
+    set edge [pin_edge $x $y]
+    foreach halo $halo_boxes {
+        lassign $halo hx1 hy1 hx2 hy2
+        set inside 0
+        switch $edge {
+            bottom { set inside [expr {abs($hy1 - $core_y1) < 0.5 && $x > $hx1 - 0.1 && $x < $hx2 + 0.1}] }
+            top    { set inside [expr {abs($hy2 - $core_y2) < 0.5 && $x > $hx1 - 0.1 && $x < $hx2 + 0.1}] }
+            left   { set inside [expr {abs($hx1 - $core_x1) < 0.5 && $y > $hy1 - 0.1 && $y < $hy2 + 0.1}] }
+            right  { set inside [expr {abs($hx2 - $core_x2) < 0.5 && $y > $hy1 - 0.1 && $y < $hy2 + 0.1}] }
+        }
+        if {$inside} { lappend pins_in_halo [$bterm getName]; break }
+    }
+}
+item "no pin beside a keep-out" [expr {![llength $pins_in_halo]}] \
+    "[llength $pins_in_halo] pins [lrange $pins_in_halo 0 3]"
+
 set clock_place [pin_place [$block findBTerm core_clk]]
 if {$clock_place eq ""} {
     item "core_clk at the south-west corner" 0 "not placed"
