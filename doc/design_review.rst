@@ -196,3 +196,124 @@ The cases that held include the 100, 120, 140 and 160 example of section
 impulse split by persistent stripes, the 4,096 wrap of symbol numbers
 (unit tests of the model only), and prediction disabled giving exactly
 the base masks (run ``predict_control``).
+
+4. Findings of the Floorplan Review
+===================================
+
+The outline derived again at 50% from the closed base (specification,
+section 13) was reviewed against the requirements before the full runs,
+by working the region sizes and densities of both revisions, the pin
+ranges, the trunk and tap positions and the congestion of the placed,
+clock-tree and globally routed databases of run ``outline-trial``
+through the derivation. The findings and their outcome are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The base clock tree read 357.4 ps of insertion against 350 ps
+       (run ``outline-trial``). Three delay stages ahead of engine 0's
+       gate added 80 ps where 72 ps was figured, and its latest register
+       came 9.4 ps past the matching ceiling
+     - high
+     - Delay matching takes a stage back out of a tap whose latest sink
+       passed the ceiling (specification, section 14)
+     - Clock report on the tree and final databases of both revisions
+       in run ``outline-signoff``
+   * - F2
+     - The classifier floor of 2,450 um2 was derived from 1,508 um2
+       called classifier cells, which are the cells of every unit in the
+       old region. The floor leaves 18 um2, so a wider pair channel fails
+       it
+     - medium
+     - The derivation names the figure as the region's cells and states
+       that neither the pair channels nor the ingest region can grow
+       (section 13.2). The limit itself is the region density
+     - Density of the classifier region at 65% on the ECO database of
+       the prediction revision in run ``outline-signoff``
+   * - F3
+     - The typed test-pin range ended inside history bank 1's pin-edge
+       keep-out after the shrink, and six scan pins stood beside the
+       bank. The floorplan check tested only the range
+     - medium
+     - The range is derived from tile 0's channel, and the floorplan
+       check fails a pin on the span of a keep-out that reaches its edge
+     - Floorplan check item "no pin beside a keep-out", which fails on
+       run ``outline-trial`` and on its self-test copy
+   * - F4
+     - A clock gate joins the first trunk stage when its registers lie
+       within 60 um, and the statistics gate sits near that reach, so it
+       takes a different stage in each revision
+     - medium
+     - None. Delay matching sets each tap against the same target,
+       whichever stage drives it
+     - Clock report of both revisions in run ``outline-signoff``
+   * - F5
+     - Region density counts the pin-edge keep-outs and the cut rows as
+       free area, so 65% is about 73% of an engine channel's rows and
+       84% of the statistics region's
+     - medium
+     - None to the measure. The specification states the row
+       equivalents (section 13.2)
+     - Detailed-route violations and legalization of run
+       ``outline-signoff``
+   * - F6
+     - The strip under statistics banks 5 to 7 carries the busiest
+       tiles (M4 about 90% of the guides), and setup after repair at
+       global route was +17.5 ps against a margin of 25 ps
+     - medium
+     - None before the full run. The strip keeps its height and the
+       pair channels their width
+     - Global-route overflow, detailed-route violations and setup at
+       sign-off of run ``outline-signoff``
+   * - F7
+     - The engine channels lost 1.3 um, all of it in the west gap
+       between bank 0 and the feature table, which is placed 4 um from
+       the odd bank
+     - low
+     - None
+     - Engine densities and detailed-route violations of run
+       ``outline-signoff``
+   * - F8
+     - The x of the second trunk stage (130 um) is typed, not derived
+     - low
+     - None. It stands in the writer strip, 2.4 um inside tile 2's
+       channel and clear of row buffer 1's keep-out
+     - Trunk positions in the clock-tree log of run ``outline-signoff``
+   * - F9
+     - The north taps of tiles 0 and 2 aim at points inside the row
+       buffers and rely on legalization
+     - low
+     - None. This predates the new outline
+     - Clock report of run ``outline-signoff``
+   * - F10
+     - The outline text called 524 rows the tallest core at 31,255 um2,
+       which is 523 rows, and gave no margin to the aspect limit
+     - low
+     - Text corrected (section 13.1). 4,105 sites give exactly 1.5500
+     - Sign-off goals ``die_area_um2`` and ``die_aspect_ratio``
+   * - F11
+     - Utilization forecast of 49.6% and 54.2% against the bands
+     - low
+     - None. The base can take about 335 um2 more and the prediction
+       revision about 245 um2
+     - Utilization check on the ECO databases of run
+       ``outline-signoff``
+   * - F12
+     - The strip was given as 15.1 um, of which 14.85 um hold rows, and
+       the pair channel's rows as 1.9 um (1.944 um)
+     - low
+     - Text corrected (section 13.2)
+     - None needed
+   * - F13
+     - Run ``outline-trial`` was made before the flow review changes and
+       the fixes above
+     - medium
+     - The full run starts from an empty build folder at the fixed flow
+     - Run ``outline-signoff``
