@@ -862,7 +862,9 @@ of 350 ps. The skew limit of 80 ps is split into 30 ps between taps, 30 ps
 within a leaf tree and 20 ps for gated and macro branches. Both are
 measured at the slow corner over every register and macro clock pin.
 Delay buffers between the trunk and the taps, and trim buffers ahead of
-early leaves, match the taps' mean arrivals at the placement estimate.
+early leaves, match the taps' mean arrivals at the placement estimate,
+and a tap whose latest sink comes past the latest sink of the taps
+without delay loses a stage again.
 Routing moves the taps apart again, so the ECO stage reads the routed
 arrivals and takes the first delay stage out of a chain above the latest
 pin while that pin is past 340 ps, as long as the skew that the removal
