@@ -136,6 +136,45 @@ signoff-base: views
 	exit $$status
 
 # ------------------------------------------------------------------
+# Run record figures
+# ------------------------------------------------------------------
+
+# make record-figures RUN=NAME writes the layout picture, track usage map
+# and worst paths of both revisions as runs/NAME* from the final
+# databases and the sign-off folders of the last make signoff.
+RECORD_BASE            ?= build/flow
+RECORD_PREDICT         ?= build/predict/flow
+RECORD_SIGNOFF         ?= build/signoff/tfm
+RECORD_PREDICT_SIGNOFF ?= build/signoff/tfm_predict
+RECORD_OUT             ?= runs
+RECORD_LEF             ?= $(FLOW_HOME)/platforms/asap7/lef
+RECORD_INPUTS          := $(foreach build,$(RECORD_BASE) $(RECORD_PREDICT),$(build)/final.odb $(build)/final.def) \
+                          $(foreach folder,$(RECORD_SIGNOFF) $(RECORD_PREDICT_SIGNOFF),$(folder)/timing)
+
+.PHONY: record-figures
+
+# Figures of one revision: build folder, sign-off folder, name suffix.
+# Old pictures are removed first and the paths file is written aside and
+# moved, so that a failed run leaves no stale or partial figure behind.
+define record_revision
+	rm -f $(RECORD_OUT)/$(RUN)$(3).png $(RECORD_OUT)/$(RUN)$(3)-congestion.png
+	openroad -python -no_splash -exit flow/picture.py $(1)/final.odb $(RECORD_OUT)/$(RUN)$(3).png
+	test -s $(RECORD_OUT)/$(RUN)$(3).png
+	$(PYTHON) flow/congestion_map.py $(1)/final.def $(RECORD_OUT)/$(RUN)$(3)-congestion.png --lef $(RECORD_LEF)
+	$(PYTHON) scripts/worst_paths.py $(2) $(RUN)$(3) > $(RECORD_OUT)/$(RUN)$(3)-paths.new || \
+	    { rm -f $(RECORD_OUT)/$(RUN)$(3)-paths.new; exit 1; }
+	mv $(RECORD_OUT)/$(RUN)$(3)-paths.new $(RECORD_OUT)/$(RUN)$(3)-paths.txt
+endef
+
+record-figures:
+	$(if $(RUN),,$(error record-figures: RUN must name the run, as in make record-figures RUN=final-signoff))
+	@for input in $(RECORD_INPUTS); do \
+	    test -e $$input || { echo "record-figures: $$input is missing"; exit 1; }; \
+	done
+	$(call record_revision,$(RECORD_BASE),$(RECORD_SIGNOFF),)
+	$(call record_revision,$(RECORD_PREDICT),$(RECORD_PREDICT_SIGNOFF),-predict)
+
+# ------------------------------------------------------------------
 # History banks and engines
 # ------------------------------------------------------------------
 
