@@ -45,3 +45,6 @@ views-signoff,two engines (readout maps on their own gate),make signoff on a cop
 views-signoff-predict,prediction revision (eco patches),make signoff on a copy of rebuild-signoff's build (final and views stages and sign-off),25.3,0.0,7.7,0,0,7366,51.0,"SIGNOFF PASS with 29 checks (frozen included); the same views changes; 0 pin differences; the abstract routes 257 of 257 pins with 0 violations in the trial top (checked after the run with the corrected check); utilization 51.0% misses"
 flow-hygiene,two engines (readout maps on their own gate),make signoff-base in a clean clone from an empty build folder (every base stage; ECO restarted after an out-of-memory kill),26.6,0.0,5.7,0,0,6722,46.7,"flow comments, unused settings and loud failures; SIGNOFF PASS with 28 checks; synth.v, every database through ECO, final.def, final.v, Liberty and LEF byte-identical to rebuild-signoff and views-signoff; runs/signoff.csv unchanged; utilization 46.7% misses"
 flow-hygiene-predict,prediction revision (eco patches),make predict to routing in the same clone,,,,,,,,"synth.v and the floorplan, placed, clock-tree, global-route and routed databases byte-identical to rebuild-signoff; ECO, final, views and sign-off not run"
+outline-trial,two engines (readout maps on their own gate),"base to detailed routing, prediction revision to the clock tree (commit d33a912, empty build folder)",8.6,0.0,0.6,0,0,,,"new outline 221.724 x 141.480 um core; placed +4.2 ps; tree insertion 357.4 ps (miss: three delay stages past the ceiling at engine 0's gate); global route no overflow; 0 router violations in 26 minutes; six test pins beside history bank 1's keep-out; stopped at the ECO stage"
+outline-trial-predict,prediction revision (eco patches),to the clock tree in the same build,,,,,,,,"placed +5.3 ps; classifier region 56.2% placed; tree insertion 339.9 ps, skew 48.1 ps"
+eco-reroute,two engines (readout maps on their own gate),ECO round on copies of routed base databases (scratch scripts),,,,,,,,"guides of kept nets cleared: 38 nets routed, 103 spacing violations left beside new cells (stopped); nets within 0.3 um of changed cells rerouted too: DRT-1231 at a scan-enable pin; the first round keeps its full reroute"
