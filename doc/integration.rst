@@ -20,6 +20,15 @@ those of the base, and only the standard cells, their wiring and the
 register map differ. The built revision has 728 more flip-flops and
 645 um2 more cells than the base (run ``rebuild-signoff``).
 
+Release 2.0 has a smaller die than release 1.2 (231.336 x 146.340 um),
+derived again at 50% utilization from the closed base (Specification,
+section 13), and its views replace those of release 1.2. Every pin keeps
+its side, layer and order. The bin and mask pins keep their heights and
+``core_clk`` its x. The east edge moved 5.292 um west and the north edge
+0.540 um south, the register pins 5.184 um west and the test pins 2.112
+um west, so a chip floorplan made for release 1.2 must place the block
+and its connections again.
+
 Both revisions are built with two engines and hold the same 20 SRAM
 macros (8 ``fakeram_256x64``, 8 ``fakeram_256x128``, 2 ``fakeram7_64x28``
 and 2 ``fakeregfile_64x64``). The macros have timing views at the typical
@@ -30,8 +39,8 @@ The two revisions are compared below.
 ======================== ================================ ==================================
 Item                     Base                             Predict
 ======================== ================================ ==================================
-Die                      231.336 x 146.340 um             Same
-Core                     227.016 x 142.020 um             Same
+Die                      226.044 x 145.800 um             Same
+Core                     221.724 x 141.480 um             Same
 Pins, macros, M8 and M9  Sections 1, 2 and 6              Same
 ``ID`` register          ``0x7F4D0024``                   ``0x7F4D0124``
 Registers 0x800 to 0x8FF Read 0, writes ignored           Prediction registers (section 7)
@@ -74,12 +83,12 @@ West   Bin link  ``bin_valid``, ``bin_data[63:0]``,         70    M4    y 88.464
 East   Mask link ``mask_valid``, ``mask_data[63:0]``,       70    M4    y 88.464 to 101.736
                  ``mask_channel[2:0]``, ``mask_last``,
                  ``mask_ready``
-North  Register  ``reg_clk``, ``reg_rst_n``, ``reg_req``,   81    M5    x 196.176 to 211.560
+North  Register  ``reg_clk``, ``reg_rst_n``, ``reg_req``,   81    M5    x 190.992 to 206.376
                  ``reg_write``, ``reg_addr[11:0]``,
                  ``reg_wdata[31:0]``, ``reg_ack``,
                  ``reg_rdata[31:0]``
 South  Clock     ``core_clk``                               1     M5    x 20.332 to 20.396
-South  Test      ``core_rst_n``, ``test_mode``,             35    M5    x 34.320 to 40.872
+South  Test      ``core_rst_n``, ``test_mode``,             35    M5    x 32.208 to 38.760
                  ``scan_en``, ``scan_in[15:0]``,
                  ``scan_out[15:0]``
 Face   Supply    ``VDD``, ``VSS``                           2     M9    Straps over the core
@@ -89,8 +98,8 @@ The bin and mask links use the upper part of the west and east edges,
 beside the ingest and the classifier in the north band. The register
 pins stand over the register block in the north-east corner. The pin
 placer may set each signal pin anywhere in its group's region (y 88.400
-to 142.180 um on the west and east edges, x 196.176 to 227.176 um on the
-north edge and x 21.880 to 40.880 um on the south edge), at least 4
+to 141.640 um on the west and east edges, x 190.884 to 221.884 um on the
+north edge and x 21.880 to 38.872 um on the south edge), at least 4
 tracks from the next, and it packs them toward one end, so the extents
 above are narrower. Every signal pin is a 0.024 x 0.084 um stub on the
 edge, and the pins stand 0.192 um apart. ``core_clk`` is placed by itself
