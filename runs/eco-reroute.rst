@@ -68,6 +68,13 @@ violations at 60% of the block, and the router stopped at 70% with:
 The pin belongs to a kept net (scan enable), whose access point was lost
 beside the new cells.
 
+The same cause shows in the full flow. In the prediction revision's ECO
+of run ``outline-signoff``, the second round only swapped the threshold
+voltage of 5 cells, so no net changed and no wire was removed. The
+router's first pass of that round still found 314 violations, since
+every net had guides again after the incremental global route, and it
+took four passes to reach 0.
+
 4. Outcome
 ==========
 

@@ -48,3 +48,5 @@ flow-hygiene-predict,prediction revision (eco patches),make predict to routing i
 outline-trial,two engines (readout maps on their own gate),"base to detailed routing, prediction revision to the clock tree (commit d33a912, empty build folder)",8.6,0.0,0.6,0,0,,,"new outline 221.724 x 141.480 um core; placed +4.2 ps; tree insertion 357.4 ps (miss: three delay stages past the ceiling at engine 0's gate); global route no overflow; 0 router violations in 26 minutes; six test pins beside history bank 1's keep-out; stopped at the ECO stage"
 outline-trial-predict,prediction revision (eco patches),to the clock tree in the same build,,,,,,,,"placed +5.3 ps; classifier region 56.2% placed; tree insertion 339.9 ps, skew 48.1 ps"
 eco-reroute,two engines (readout maps on their own gate),ECO round on copies of routed base databases (scratch scripts),,,,,,,,"guides of kept nets cleared: 38 nets routed, 103 spacing violations left beside new cells (stopped); nets within 0.3 um of changed cells rerouted too: DRT-1231 at a scan-enable pin; the first round keeps its full reroute"
+outline-signoff,two engines (readout maps on their own gate),"make of every stage from an empty build folder (commit 965aec7), sign-off at 12a08cb",27.9,0.0,6.4,0,0,6894,49.7,"SIGNOFF PASS with 28 checks and every project check; outline 226.044 x 145.800 um derived again at 50%; tree 345.8 ps, final 332.2 ps and 55.2 ps; 2,942 hold buffers; ECO round 1 rerouted the block; pending empty"
+outline-signoff-predict,prediction revision (eco patches),the same build,9.3,0.0,5.9,0,0,7576,54.6,"SIGNOFF PASS with 29 checks (frozen included) and every project check; tree 347.4 ps, final 332.2 ps and 55.3 ps; classifier region 57.9%; 3,055 hold buffers; ECO round 1 left -36.7 ps, round 2 mended it by Vt swaps; 0 pin differences"

@@ -8,78 +8,86 @@ burst noise, and sends per-minislot erase bits and class codes to the profile
 manager. Two labeling engines serve four channels each, so each channel's
 mask is refreshed every four symbols. The block is implemented flat in ASAP7
 at 1.0625 GHz (941 ps) with 20 SRAM macros, by the project's own Yosys and
-OpenROAD flow, in a die of 231.336 x 146.340 um fixed at RTL freeze. Two
-revisions are delivered: `base`, and `predict`, which adds periodic-impulse
-prediction by ECO in the same outline, pins, macros and supply straps.
+OpenROAD flow, in a die of 226.044 x 145.800 um that holds the closed base
+revision's cells at 50% utilization. Two revisions are delivered: `base`, and
+`predict`, which adds periodic-impulse prediction by ECO in the same outline,
+pins, macros and supply straps.
 
-![Routed layout of the base revision](runs/wide-clock-signoff.png)
+![Routed layout of the base revision](runs/outline-signoff.png)
 
 ## 1. Targets
 
 The table gives each target against the measured result of each revision,
-from run `views-signoff` (commit `0ef3469`, `runs/views-signoff.rst`). That
-run signed off the databases that run `rebuild-signoff` built from an empty
-build folder. Run `flow-hygiene` then built the base again from an empty
-folder with the flow of commit `2d7fbea`, and the prediction revision up to
-routing. Its databases and views came out byte-identical, and the base gave
-the same `runs/signoff.csv` and `SIGNOFF PASS`. Figures marked (e) rest on
-the SRAMs' typical-only timing and power views and are estimates.
+from run `outline-signoff` (commit `965aec7`, `runs/outline-signoff.rst`),
+which built both revisions from an empty build folder. Figures marked (e)
+rest on the SRAMs' typical-only timing and power views and are estimates.
 
 | Target                                  | Limit              | `base`                              | `predict`                          |
 |-----------------------------------------|--------------------|-------------------------------------|------------------------------------|
-| Logic cells at synthesis (`signoff`'s count) | about 46,000 and 50,000; ceilings 92,000 and 100,000 | 44,038 | 48,788                    |
-| Die area, aspect ratio                  | 33,700 to 33,900 um2, 1.55 to 1.65 | 33,854 um2, 1.58   | the base's (0 pin differences)     |
+| Logic cells at synthesis (`signoff`'s count) | about 46,000 and 50,000; ceilings 92,000 and 100,000 | 44,038 | 48,788                 |
+| Die area, aspect ratio                  | 32,550 to 33,150 um2, 1.55 to 1.65 | 32,957 um2, 1.550  | the base's (0 pin differences)     |
 | Pins on their sides, signals on M1 to M7 | as planned        | pass                                | pass                               |
-| Refresh cycles per symbol               | at most 22,246     | 13,439 (bench `workload`)           | 13,439                             |
+| Refresh cycles per symbol               | at most 22,246     | 13,439 (bench `workload`)           | 13,439                        |
 | Testbench runs on RTL                   | all pass           | 10 of 10                            | 12 of 12                           |
-| Gate-level runs (synthesized, final)    | all pass           | 10 of 10, 10 of 10                  | 12 of 12, 12 of 12                 |
-| Line and branch coverage                | 90%, 90%           | 99.6%, 98.8%                        | 99.3%, 98.2%                       |
+| Gate-level runs (synthesized, final)    | all pass           | 10 of 10, 10 of 10                  | 12 of 12, 12 of 12                          |
+| Line and branch coverage                | 90%, 90%           | 99.6%, 98.8%                        | 99.3%, 98.2%                            |
 | Mutants caught (all, control)           | 85%, 70%           | 96.7%, 95% (survivors listed)       | 93.3%, 95% (survivors listed; one proved equivalent) |
-| Setup WNS at SS, `func` / `shift`       | 0 ps               | +26.6 / +64.4 ps (e)                | +25.3 / +34.6 ps                   |
-| Hold WNS at FF, `func` / `shift`        | 0 ps               | +5.7 / +5.7 ps                      | +7.7 / +7.7 ps                     |
-| Port budgets and port skew (`signoff`)  | SDC, locked limits | pass                                | pass                               |
-| Clock insertion, skew at SS, final database (own script) | 350 ps, 80 ps | 332.2 ps, 51.2 ps      | 314.9 ps, 44.9 ps                  |
-| Clock insertion, skew, clock-tree database (placement estimate) | 350 ps, 80 ps | 339.7 ps, 36.5 ps | 325.4 ps, 33.7 ps           |
-| Clock-pin slew at TT (`signoff`)        | 60 ps              | 48.0 ps                             | 39.4 ps                            |
+| Setup WNS at SS, `func` / `shift`       | 0 ps               | +27.9 / +46.3 ps (e)                | +9.3 / +38.5 ps (e)                      |
+| Hold WNS at FF, `func` / `shift`        | 0 ps               | +6.4 / +6.4 ps                      | +5.9 / +5.9 ps                           |
+| Port budgets and port skew (`signoff`)  | SDC, locked limits | pass (23.7 ps of 47.1 ps)           | pass (19.8 ps of 47.1 ps)                           |
+| Clock insertion, skew at SS, final database (own script) | 350 ps, 80 ps | 332.2 ps, 55.2 ps      | 332.2 ps, 55.3 ps                           |
+| Clock insertion, skew, clock-tree database (placement estimate) | 350 ps, 80 ps | 345.8 ps, 43.4 ps | 347.4 ps, 41.0 ps                   |
+| Clock-pin slew at TT (`signoff`)        | 60 ps              | 41.8 ps                             | 42.0 ps                           |
 | Slew and capacitance                    | Liberty and SDC    | pass (no fanout limit is set)       | pass                               |
-| Utilization (ECO database)              | 48% to 52%; `predict` 52% to 56% | **46.7% (miss)**      | **51.0% (miss)**                   |
-| Region densities                        | at most 65%; classifier 45% at base | 44.9% to 57.3%, classifier 30.4% | 44.9% to 57.9%, classifier 53.8% |
-| Classifier region                       | at least 2,750 um2 | 2,803 um2                           | 2,803 um2                          |
-| SLVT share                              | at most 35%        | 1.1%                                | 1.0%                               |
-| Static IR drop per rail                 | at most 3%         | 1.95% VDD, 2.22% VSS (e)            | 1.95%, 2.22% (e)                   |
-| Router violations; DRC                  | none; clean        | 0; pass on the 72 of 360 windows that `signoff` draws, rules that stock blocks break not judged | 0; pass, the same way |
+| Utilization (ECO database)              | 48% to 52%; `predict` 52% to 56% | 49.7%                 | 54.6%                           |
+| Region densities                        | at most 65%; classifier 45% at base | 46.0% to 61.4%, classifier 32.5% | 46.7% to 61.3%, classifier 57.9%              |
+| Classifier region                       | at least 2,450 um2 | 2,468 um2                           | 2,468 um2                          |
+| SLVT share                              | at most 35%        | 1.1%                                | 1.0%                           |
+| Static IR drop per rail                 | at most 3%         | 1.99% VDD, 2.27% VSS (e)            | 2.00%, 2.27% (e)                         |
+| Router violations; DRC                  | none; clean        | 0; pass on the 69 of 345 windows that `signoff` draws, rules that stock blocks break not judged | 0; pass, the same way |
 | LVS                                     | clean              | pass (metal and vias traced to cell pins; the kit has no device deck) | pass, the same way |
 | Equivalence, RTL proof                  | clean              | pass, in `func` (`scan_en` and `test_mode` at 0) | pass, the same way |
 | Scan shift through every chain          | every chain        | 16 of 16                            | 16 of 16                           |
-| Control outputs known after reset       | none unknown       | pass                                | pass (patched RTL)                 |
-| Abstract routable at chip level         | every pin, 0 violations | 257 of 257 pins, 0 (checked after the run) | the same                |
-| Power on the workload at TT (`signoff`) | a figure           | 97.2 mW (e)                         | 97.7 mW (e)                        |
+| Control outputs known after reset       | none unknown       | pass                                | pass (patched RTL)                |
+| Abstract routable at chip level         | every pin, 0 violations | 257 of 257 pins, 0             | 257 of 257 pins, 0                            |
+| Power on the workload at TT (`signoff`) | a figure           | 97.0 mW (e)                         | 97.7 mW (e)                      |
 
 ## 2. Status
 
-Both revisions give `SIGNOFF PASS` from `signoff run signoff/tfm.toml` and
-`signoff run signoff/tfm_predict.toml`. A revision is signed off only when
-`signoff` passes and every project check passes. The utilization check
-fails on both, so **neither revision is signed off**. The outline is
-locked, and it was derived from the 7,353 um2 of cells of run
-`clean-signoff`. The base now has 6,879 um2, since later fixes to scan
-chain order and placement removed about 1,900 hold buffers and much
-repair (2,634 hold buffers against about 4,500 then).
-The requirements ask that every cell serve the function and rule out
-logic added to reach a size, so no attempt was made to raise the figure.
+Both revisions give `SIGNOFF PASS` from `signoff run signoff/tfm.toml`
+(28 checks) and `signoff run signoff/tfm_predict.toml` (29 checks), and
+every project check passes on both, so **both revisions are signed off**
+in run `outline-signoff`. `signoff/pending` is empty.
+
+The outline of release 1.2 (231.336 x 146.340 um) was derived at RTL
+freeze from 7,353 um2 of cells that carried about 4,500 hold buffers.
+Closure brought the base to 6,879 um2, which left both revisions below
+their utilization bands. The outline was therefore derived again from
+the closed base at 50% (Specification, section 13), and both revisions
+were built and signed off in it. A review of the new floorplan before
+the full runs found a tree insertion miss and test pins beside a bank's
+keep-out, both fixed at their cause (design review, section 4; run
+`outline-trial`).
 
 RTL freeze was declared at commit `0be38c7`. One RTL change followed, in
 commit `2a7627a`, which gave each engine's readout maps a clock gate of
 their own (run `clean-signoff`).
 
-**Release 1.2 is commit `ccebf5c`** (tag `release-1.2`), the records of
-run `views-signoff`. `signoff run --release` passed there on both
-configurations (29 and 30 checks, the record check included;
-`runs/views-signoff.rst`, section 6). It replaces release 1.1 (commit
-`16d5a4b`), whose abstract LEF leaves no pin reachable by a chip router,
-so the views of release 1.1 must not be used for integration. The
-utilization misses stay listed, and the release rests on the reason
-above.
+**Release 2.0** is the commit that the tag `release-2.0` names, with the
+figures of run `outline-signoff`. Its views replace those of release 1.2
+(commit `ccebf5c`, tag `release-1.2`), whose die is larger and whose pins
+stand elsewhere (integration notes, section 1). Release 1.2 stays
+buildable from its tag.
+
+Open items:
+
+- The ECO's first repair round still removes every wire and routes the
+  block again (34 and 56 minutes of the two ECO stages). Two trials of
+  a partial reroute stopped (run `eco-reroute`), so a later metal-only
+  change cannot be served by this flow yet.
+- The prediction revision's tree insertion reads 347.4 ps at the
+  placement estimate, 2.6 ps inside the limit, and its setup slack at SS
+  is +9.3 ps.
 
 ## 3. Project Checks
 
@@ -97,12 +105,13 @@ and `clock-eco-signoff`).
 | SLVT share                              | `scripts/vt_share.tcl`            | `make vt-share-selftest`                   |
 | Scan shift through every chain          | `tb/tfm_scan_tb.v` (`make scan-shift`) | `make scan-shift-selftest`            |
 | No control output unknown after reset (Icarus, four-state) | `tb/tfm_reset_x_tb.v` (`make four-state`) | `make four-state-selftest` |
-| Floorplan, scan and settings            | `scripts/check_floorplan.tcl`     | `make check-floorplan-selftest`            |
+| Floorplan, scan and settings            | `scripts/check_floorplan.tcl`     | `make check-floorplan-selftest` (a bank turned, a pin beside a keep-out) |
 | Each history bank on its own engine     | `scripts/check_history_tiles.tcl` | `make check-history-tiles-selftest`        |
 | Prediction floorplan equal to the base  | `eco/predict_floorplan.tcl`       | `make predict-floorplan-selftest`          |
 | Pin-by-pin comparison of the revisions  | `scripts/compare_pins.py` (`make compare-pins`) | `make compare-pins-selftest` (one pin moved) |
 | Abstract LEF routable at chip level     | `scripts/check_lef_access.tcl` (`make check-lef-access`) | `make check-lef-access-selftest` (cover abstract) |
 | Hold buffers by class (a report)        | `scripts/hold_buffers.tcl` (`make hold-buffers`) | none; it stops when it finds no hold buffer |
+| Prediction distance counter saturates at 64 (design review, P1) | `eco/proof/p1_saturation.sby` (`make predict-p1-proof`) | the same target, on a copy whose load is truncated |
 
 The SDC sets no slew limit on clock paths (no `set_max_transition
 -clock_path`), so the project has no clock-pin slew script, and
@@ -133,16 +142,18 @@ The folders are listed below.
 The project needs the tools of the `chip` machine image: Yosys 0.69 with
 `read_slang`, SymbiYosys with the Yices solver, OpenROAD 26Q2 with
 OpenSTA, Verilator 5.046, Icarus Verilog 13, KLayout 0.30, Python 3.11,
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
-machine's sign-off command `signoff`.
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (the flow
+stops when it is unset; `.ci/run` sets it to `/opt/orfs/flow` then), and
+the machine's sign-off command `signoff`.
 
 ## 6. Commands
 
 The test command is `.ci/run`, which runs `make model-test cases four-state
-function predict-cases predict-bench predict-mutant-proof place early check-floorplan
-check-floorplan-selftest check-history-tiles check-history-tiles-selftest`
-and prints a pass and fail count. It took 19 minutes in a clean clone of
-commit `2b0239b` with an empty HOME. The main make targets are listed below.
+function predict-cases predict-bench predict-mutant-proof predict-p1-proof place early
+check-floorplan check-floorplan-selftest check-history-tiles
+check-history-tiles-selftest` and prints a pass and fail count. It took
+14 minutes in a clean clone of commit `3b3da37` with an empty HOME and no
+`FLOW_HOME`, beside the runs of `outline-signoff`. The main make targets are listed below.
 
 | Command                | Effect                                                          |
 |------------------------|-----------------------------------------------------------------|
@@ -153,12 +164,14 @@ commit `2b0239b` with an empty HOME. The main make targets are listed below.
 | `make place`           | synthesis, floorplan, power grid, placement and scan stitch     |
 | `make early`           | `signoff run --early` on the placed database                    |
 | `make views`           | every stage of the base revision to GDS and the hand-off views  |
-| `make signoff-base`    | `make views`, then `signoff` and the project's own scripts (about 110 minutes on 8 threads; `SIGNOFF_ARGS=--record` adds its figures to `runs/signoff.csv`) |
+| `make signoff-base`    | `make views`, then `signoff` and the project's own scripts (`SIGNOFF_ARGS=--record` adds its figures to `runs/signoff.csv`) |
 | `make predict`         | the prediction revision by ECO in the base floorplan, to GDS and views |
 | `make predict-signoff` | `signoff run signoff/tfm_predict.toml` and the project's scripts on the prediction databases |
-| `make signoff`         | `make signoff-base`, then `make predict-signoff`, each to its own verdict (4 hours 10 minutes from an empty build folder in run `rebuild-signoff`) |
+| `make signoff`         | `make signoff-base`, then `make predict-signoff`, each to its own verdict (about 3 hours with the revisions' stages side by side in run `outline-signoff`) |
+| `make record-figures RUN=NAME` | layout pictures, track usage maps and worst paths of both revisions into `runs/` |
 | `make hold-buffers`    | hold buffers by mode, endpoint kind and clock relation (`make predict-hold-buffers` for the prediction revision) |
 | `make predict-mutant-proof` | miter proof that the surviving prediction mutant (the classifier's `engine_part` reset value) is equivalent under the block's reset |
+| `make predict-p1-proof` | proof that the prediction distance counter holds the distance from the last event saturated at 64 |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that a
 clean checkout starts empty.
