@@ -270,8 +270,10 @@ through the derivation. The findings and their outcome are listed below.
      - medium
      - None before the full run. The strip keeps its height and the
        pair channels their width
-     - Global-route overflow, detailed-route violations and setup at
-       sign-off of run ``outline-signoff``
+     - Run ``outline-signoff``: no global-route overflow and 0 router
+       violations in both revisions, but the prediction revision's worst
+       setup path (+9.3 ps at SS) crosses the strip, and its first ECO
+       reroute left -36.7 ps there before the second round mended it
    * - F7
      - The engine channels lost 1.3 um, all of it in the west gap
        between bank 0 and the feature table, which is placed 4 um from
@@ -285,7 +287,8 @@ through the derivation. The findings and their outcome are listed below.
      - low
      - None. It stands in the writer strip, 2.4 um inside tile 2's
        channel and clear of row buffer 1's keep-out
-     - Trunk positions in the clock-tree log of run ``outline-signoff``
+     - Clock report of both revisions in run ``outline-signoff``. No
+       check holds the trunk position itself
    * - F9
      - The north taps of tiles 0 and 2 aim at points inside the row
        buffers and rely on legalization

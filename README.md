@@ -77,7 +77,8 @@ their own (run `clean-signoff`).
 figures of run `outline-signoff`. Its views replace those of release 1.2
 (commit `ccebf5c`, tag `release-1.2`), whose die is larger and whose pins
 stand elsewhere (integration notes, section 1). Release 1.2 stays
-buildable from its tag.
+buildable from its tag, but its sign-off now fails the lock check, since
+the locked die area changed.
 
 Open items:
 
@@ -85,9 +86,14 @@ Open items:
   block again (34 and 56 minutes of the two ECO stages). Two trials of
   a partial reroute stopped (run `eco-reroute`), so a later metal-only
   change cannot be served by this flow yet.
-- The prediction revision's tree insertion reads 347.4 ps at the
-  placement estimate, 2.6 ps inside the limit, and its setup slack at SS
-  is +9.3 ps.
+- The run records made before run `outline-signoff` keep their small
+  track usage pictures of 4.32 um tiles, since their builds are gone.
+
+Margins to watch: the prediction revision's tree insertion reads 347.4
+ps at the placement estimate, 2.6 ps inside the limit, and its setup
+slack at SS is +9.3 ps. The classifier region leaves 18 um2 over its
+floor, so the statistics pair channels and the ingest region cannot
+grow.
 
 ## 3. Project Checks
 
