@@ -50,3 +50,5 @@ outline-trial-predict,prediction revision (eco patches),to the clock tree in the
 eco-reroute,two engines (readout maps on their own gate),ECO round on copies of routed base databases (scratch scripts),,,,,,,,"guides of kept nets cleared: 38 nets routed, 103 spacing violations left beside new cells (stopped); nets within 0.3 um of changed cells rerouted too: DRT-1231 at a scan-enable pin; the first round keeps its full reroute"
 outline-signoff,two engines (readout maps on their own gate),"make of every stage from an empty build folder (commit 965aec7), sign-off at 12a08cb",27.9,0.0,6.4,0,0,6894,49.7,"SIGNOFF PASS with 28 checks and every project check; outline 226.044 x 145.800 um derived again at 50%; tree 345.8 ps, final 332.2 ps and 55.2 ps; 2,942 hold buffers; ECO round 1 rerouted the block; pending empty"
 outline-signoff-predict,prediction revision (eco patches),the same build,9.3,0.0,5.9,0,0,7576,54.6,"SIGNOFF PASS with 29 checks (frozen included) and every project check; tree 347.4 ps, final 332.2 ps and 55.3 ps; classifier region 57.9%; 3,055 hold buffers; ECO round 1 left -36.7 ps, round 2 mended it by Vt swaps; 0 pin differences"
+release-signoff,two engines (readout maps on their own gate),"make of every stage from an empty build folder (commit 63e7e22), signoff run --release",27.9,0.0,6.4,0,0,6894,49.7,"SIGNOFF PASS with 29 checks at the release bars (record check: 20 of 20 figures as recorded) and every project check; every figure equal to run outline-signoff's"
+release-signoff-predict,prediction revision (eco patches),the same build,9.3,0.0,5.9,0,0,7576,54.6,"SIGNOFF PASS with 30 checks at the release bars (record check: 20 of 20) and every project check; every figure equal to run outline-signoff's; 0 pin differences"

@@ -74,7 +74,12 @@ commit `2a7627a`, which gave each engine's readout maps a clock gate of
 their own (run `clean-signoff`).
 
 **Release 2.0** is the commit that the tag `release-2.0` names, with the
-figures of run `outline-signoff`. Its views replace those of release 1.2
+figures of run `outline-signoff`. In run `release-signoff`
+(`runs/release-signoff.rst`), a new checkout of commit `63e7e22`, whose
+sources equal the tagged commit's, was built from an empty build folder,
+and `signoff run --release` gave `SIGNOFF PASS` on both configurations
+(29 and 30 checks, the record check included) with every project check
+passing. Every figure of that rebuild equals run `outline-signoff`'s. Its views replace those of release 1.2
 (commit `ccebf5c`, tag `release-1.2`), whose die is larger and whose pins
 stand elsewhere (integration notes, section 1). Release 1.2 stays
 buildable from its tag, but its sign-off now fails the lock check, since
@@ -173,6 +178,7 @@ check-history-tiles-selftest` and prints a pass and fail count. It took
 | `make signoff-base`    | `make views`, then `signoff` and the project's own scripts (`SIGNOFF_ARGS=--record` adds its figures to `runs/signoff.csv`) |
 | `make predict`         | the prediction revision by ECO in the base floorplan, to GDS and views |
 | `make predict-signoff` | `signoff run signoff/tfm_predict.toml` and the project's scripts on the prediction databases |
+| `make signoff-base SIGNOFF_ARGS=--release` | the release run: `signoff`'s release bars, which compare every figure with `runs/signoff.csv` (`make predict-signoff` takes the same) |
 | `make signoff`         | `make signoff-base`, then `make predict-signoff`, each to its own verdict (about 3 hours with the revisions' stages side by side in run `outline-signoff`) |
 | `make record-figures RUN=NAME` | layout pictures, track usage maps and worst paths of both revisions into `runs/` |
 | `make hold-buffers`    | hold buffers by mode, endpoint kind and clock relation (`make predict-hold-buffers` for the prediction revision) |
