@@ -21,9 +21,9 @@ whether or not it has wires. The log line of each round that reads
 left the changed nets without wires, so only the guides decided what the
 router took on.
 
-Two trials of a round that routes fewer nets were made on scratch copies
+Three trials of a round that routes fewer nets were made on scratch copies
 of the ECO script, each on a copy of a routed base database, on 8
-threads. Neither was committed.
+threads. None was committed.
 
 2. Trial 1: Guides of Kept Nets Cleared
 ========================================
@@ -75,13 +75,42 @@ router's first pass of that round still found 314 violations, since
 every net had guides again after the incremental global route, and it
 took four passes to reach 0.
 
-4. Outcome
+4. Trial 3: Changed Nets Only, Named Nets Rerouted
+===================================================
+
+The third trial gave the first round the scheme of the later rounds:
+only the changed nets lose their wires, every net keeps the guide of
+the incremental global route, and the detailed router runs over the
+kept wires. Where the router stops with DRT-1231, the wires of the named
+pin's net are removed too and the router is started again in the same
+session. It ran on a copy of the routed base database of run
+``release-signoff`` (equal to run ``outline-signoff``'s), on 8 threads
+at a lower priority beside the sign-off runs, and was held for 35
+minutes while CI ran.
+
+The round changed the same 180 nets, none of which still had wires
+after the repair. Track assignment again took all 232,419 vertical and
+169,948 horizontal wires, as for a full reroute. The first pass stood
+at 62 violations at 50% of the block and 198 at 70%, where the router
+stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin symbol_number\[65\]$_DFF_P_/SE does not have access point
+
+This is the pin of trial 2, on ``net5562``, a 35-pin branch of scan
+enable behind a slew buffer. Its wires were removed and the router
+started again. The second start passed 70% and ended its first pass
+at 331 violations, against 198 of the first start at 70%. The trial
+was stopped in the second pass (327 violations at 40%) for lack of
+time. Whether it converges is not known.
+
+5. Outcome
 ==========
 
-The first round keeps its full reroute. A round that reroutes only the
-changed nets needs the nets beside the changed cells rerouted too, and
-then a second attempt after DRT-1231 with the named nets' wires removed.
-Each attempt costs a pass over the whole block (7 minutes and 20 GB
-here), and neither trial reached a clean route, so the cause is recorded
-and the partial reroute stays open. A later metal-only change cannot be
+The first round keeps its full reroute. Trial 3 showed that removing
+the wires of the net that DRT-1231 names lets the router past that pin,
+but not that the pass then reaches a clean route. Each attempt costs a pass over the whole block (7 minutes and 20 GB
+here), and none of the three trials reached a clean route, so the cause
+is recorded and the partial reroute stays open. A later metal-only change cannot be
 served by this flow until it is solved.

@@ -52,3 +52,4 @@ outline-signoff,two engines (readout maps on their own gate),"make of every stag
 outline-signoff-predict,prediction revision (eco patches),the same build,9.3,0.0,5.9,0,0,7576,54.6,"SIGNOFF PASS with 29 checks (frozen included) and every project check; tree 347.4 ps, final 332.2 ps and 55.3 ps; classifier region 57.9%; 3,055 hold buffers; ECO round 1 left -36.7 ps, round 2 mended it by Vt swaps; 0 pin differences"
 release-signoff,two engines (readout maps on their own gate),"make of every stage from an empty build folder (commit 63e7e22), signoff run --release",27.9,0.0,6.4,0,0,6894,49.7,"SIGNOFF PASS with 29 checks at the release bars (record check: 20 of 20 figures as recorded) and every project check; every figure equal to run outline-signoff's"
 release-signoff-predict,prediction revision (eco patches),the same build,9.3,0.0,5.9,0,0,7576,54.6,"SIGNOFF PASS with 30 checks at the release bars (record check: 20 of 20) and every project check; every figure equal to run outline-signoff's; 0 pin differences"
+eco-reroute-3,two engines (readout maps on their own gate),ECO round 1 on a copy of the routed base database (scratch script),,,,,,,,"changed nets only, all guides kept: DRT-1231 at a scan-enable pin at 70% of the first pass; that net's wires removed and the router restarted: past the pin, 331 violations after its first pass; stopped for lack of time, convergence unknown"

@@ -88,9 +88,12 @@ the locked die area changed.
 Open items:
 
 - The ECO's first repair round still removes every wire and routes the
-  block again (34 and 56 minutes of the two ECO stages). Two trials of
+  block again (34 and 56 minutes of the two ECO stages in run
+  `outline-signoff`, 100 and 162 in run `release-signoff`). Three trials of
   a partial reroute stopped (run `eco-reroute`), so a later metal-only
   change cannot be served by this flow yet.
+- CI takes 32 minutes on this machine against a target of 20 (section 6).
+  Which step slowed most was not measured.
 - The run records made before run `outline-signoff` keep their small
   track usage pictures of 4.32 um tiles, since their builds are gone.
 
@@ -162,9 +165,13 @@ the machine's sign-off command `signoff`.
 The test command is `.ci/run`, which runs `make model-test cases four-state
 function predict-cases predict-bench predict-mutant-proof predict-p1-proof place early
 check-floorplan check-floorplan-selftest check-history-tiles
-check-history-tiles-selftest` and prints a pass and fail count. It took
-14 minutes in a clean clone of commit `3b3da37` with an empty HOME and no
-`FLOW_HOME`, beside the runs of `outline-signoff`. The main make targets are listed below.
+check-history-tiles-selftest` and prints a pass and fail count. It passed
+14 of 14 steps in a clean clone of commit `b9da622` with an empty HOME and
+no `FLOW_HOME`, and took 32 minutes on this machine with nothing else
+running, over the 20-minute target. The same steps took 14 minutes at
+commit `3b3da37` on the machine of run `outline-signoff`; no step has
+changed since, and this machine's detailed routing also took about 2.5
+times as long as there (run `release-signoff`). The main make targets are listed below.
 
 | Command                | Effect                                                          |
 |------------------------|-----------------------------------------------------------------|
