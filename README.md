@@ -169,8 +169,8 @@ check-history-tiles-selftest` and prints a pass and fail count. It passed
 14 of 14 steps in a clean clone of commit `b9da622` with an empty HOME and
 no `FLOW_HOME`, and took 32 minutes on this machine with nothing else
 running, over the 20-minute target. The same steps took 14 minutes at
-commit `3b3da37` on the machine of run `outline-signoff`; no step has
-changed since, and this machine's detailed routing also took about 2.5
+commit `3b3da37` on the machine of run `outline-signoff`; since then
+only documents, run records and two rows of `signoff/pending` changed, and this machine's detailed routing also took about 2.5
 times as long as there (run `release-signoff`). The main make targets are listed below.
 
 | Command                | Effect                                                          |
