@@ -369,7 +369,7 @@ Library         Corner   Voltage       Temperature
 ``tfm_fast``    FF       0.77 V        0 C
 =============== ======== ============= ===================
 
-The cell's area in each Liberty view is the die area (33,853.7 um2), and
+The cell's area in each Liberty view is the die area (32,957.2 um2), and
 ``VDD`` and ``VSS`` are ``pg_pin`` groups with a voltage map, so the
 signal pins of the Liberty views match ``tfm.v``, which has no supply
 ports. ``final_pg.v`` has the supply ports and the LEF has them as power

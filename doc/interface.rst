@@ -218,8 +218,13 @@ ENABLE 0 to 1                                   Clears the channel's symbol coun
 Write of a threshold while bursts arrive        The new value applies from the next minislot
                                                 graded after the write. Writes between bursts
                                                 give a defined result.
-Write of a class rule while a mask is painted   The new value applies from the next pass.
-                                                Writes between passes give a defined result.
+Write of ``strong_only``                        The new value applies from the next pass
+                                                that starts after the write.
+Write of a class rule while a mask is painted   A pass takes the class rules once, when the
+                                                classifier begins it after its labeling, so
+                                                a write applies to every pass that the
+                                                classifier has not begun. Writes between
+                                                passes give a defined result.
 Read or write to 0x800 to 0x8FF (base)          Read 0, write ignored, acknowledged.
 ``predict_enable`` written while a pass is      The pass has the outcome of the write made
 between its start and the end of its tracking   before it or of the write made after it.
@@ -252,8 +257,11 @@ Reset            Effect
                  counters and sticky bits clear, and every channel becomes disabled and
                  unprimed with no symbols. A register request waits without
                  acknowledge until the core is out of reset, and is then served. An
-                 access that the core had acknowledged just before the reset returns
-                 its data normally. After the reset the ingest discards beats up to and
+                 access whose acknowledge the shell has sampled before the reset
+                 returns its data normally. The core can clear an acknowledge less
+                 than one ``reg_clk`` cycle old before the shell samples it. That
+                 access is performed again after the reset, so a read returns the
+                 reset value. After the reset the ingest discards beats up to and
                  including the first ``bin_last``.
 ``reg_rst_n``    ``reg_ack`` is low and requests are ignored while the shell is in reset.
                  The core keeps its configuration and keeps running. A request that is

@@ -122,9 +122,11 @@ judged only for bursts of enabled channels.
 Each channel has an active flag, which takes the value of its bit of
 ``ENABLE`` at the first beat of each of its bursts. A burst of an inactive
 channel is accepted and dropped, and changes no other state of that
-channel. When the flag turns from 0 to 1, the channel's primed flag,
-symbol count, symbol number and last-pass number are cleared at that
-beat.
+channel. A channel becomes active again at the first beat of a burst
+that finds its ``ENABLE`` bit at 1 when the bit has been 0 in some clock
+since the channel last became active or since the core reset, whether or
+not a burst came between. Its primed flag, symbol count, symbol number
+and last-pass number are cleared at that beat.
 
 After a core reset the ingest discards every beat up to and including the
 first beat with ``bin_last``. This is not a framing error. The first burst
@@ -444,9 +446,10 @@ Reset          Minimum low time    Reason
 ============== =================== =========================================
 ``core_rst_n`` 64 core_clk cycles  Two synchronizer stages, one reset clock,
                                    and more than 4 reg_clk cycles so that a
-                                   read acknowledged just before the reset
-                                   is captured by the shell before the core
-                                   can repeat the access
+                                   read whose acknowledge the shell sampled
+                                   just before the reset is captured by the
+                                   shell before the core can repeat the
+                                   access
 ``reg_rst_n``  4 reg_clk cycles    Two synchronizer stages and one reset
                                    clock of the shell
 ============== =================== =========================================
