@@ -62,7 +62,8 @@
       "+test=enable",
       "+test=commit_race",
       "+test=readout",
-      "+test=stripes"
+      "+test=stripes",
+      "+test=last_cell"
     ],
     "timescale": "1ns/1ps"
   },

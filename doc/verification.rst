@@ -211,6 +211,14 @@ Run                 Content
                     again, a 70-symbol full window, a power exactly on the
                     strong threshold and a peak hold ending inside the decay
                     step
+``last_cell``       A region that reaches the last cell of the window (row
+                    63, minislot 239) from the row above, on engine 0 after
+                    a pass with two regions and one with a single region,
+                    and on engine 1 after an empty pass and beside an
+                    impulse with a lower label. Its features include the
+                    last cell with all the others (specification, sections
+                    7.4 and 8.1), so it paints minislots 238 and 239 alone,
+                    as ingress on engine 0 and as burst noise on engine 1.
 =================== =========================================================
 
 5. Mutants Without a Test
@@ -333,9 +341,11 @@ stays 0.
 The cases of the revision are generated into ``tests/cases/predict``, and
 the testbench takes a run named ``predict_*`` from that folder. The
 sign-off bench takes at most twelve runs, so the phases below share two
-runs, each phase on channels of its own. The channels are those for two
-engines. Every phase ends with a drain and reads the four tracking
-registers of its channels.
+runs, each phase on channels of its own. The base run ``last_cell`` is
+left out of the revision's list for the same reason. It checks the
+labeling engine, which the revision does not change. The channels are
+those for two engines. Every phase ends with a drain and reads the four
+tracking registers of its channels.
 
 ==================== ============ ======== =============================================
 Run                  Phase        Channels Content

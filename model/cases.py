@@ -1217,6 +1217,53 @@ def stripes(case):
     case.expect_all()
 
 
+def last_cell(case):
+    R = case.refresh
+    first = 0
+    wide = 1
+    second = case.share
+    sceneries = {c: Scenery(case.rnd) for c in (first, wide, second)}
+
+    def group(c, columns):
+        for j in range(R):
+            scene = sceneries[c].noise()
+            sceneries[c].cells(scene, columns.get(j, ()))
+            case.burst(c, scene)
+        case.pass_start(c)
+
+    case.configure(enable=(1 << first) | (1 << wide) | (1 << second), persist=0,
+                   shape=0x04041802)
+    case.opener()
+    case.model.manual = True
+
+    # In the last pass of each engine a region reaches the last cell of the
+    # window from the row above. The passes before it leave other regions
+    # in the feature table, and the one right before allocates a number of
+    # labels other than that region's label.
+
+    # Engine 0: two regions, then a column at minislot 239 that steps to
+    # minislot 238 in the newest row, which keeps its last cell background
+    group(wide, {R - 1: tuple(span(20, 40)) + tuple(span(130, 200))})
+    upper = {j: (239,) for j in range(1, R - 1)}
+    upper[R - 1] = (238,)
+    group(first, upper)
+
+    # Engine 1: an empty pass, then an impulse with the first label
+    group(second, {})
+    group(second, {R - 2: tuple(span(10, 60)) + (238,), R - 1: (239,)})
+    case.settle()
+
+    # Engine 0: the column goes on into the last cell
+    group(first, {j: (239,) for j in range(R)})
+    case.drain()
+
+    for c in (first, wide, second):
+        case.read(tm.MASK_COUNT + c)
+        case.read(tm.OVERRUN_COUNT + c)
+    case.model.manual = False
+    case.expect_all()
+
+
 CASES = [
     ("workload", workload),
     ("registers", registers),
@@ -1228,6 +1275,7 @@ CASES = [
     ("commit_race", commit_race),
     ("readout", readout),
     ("stripes", stripes),
+    ("last_cell", last_cell),
 ]
 
 

@@ -596,9 +596,12 @@ module tfm_engine #(
     // Feature table
     // ------------------------------------------------------------------
 
-    // Read stage. A scan cell reads its label's entry unless the label is
-    // new. Readout reads a child, then its root, which rides the pipeline
-    // like a cell with the child's features as its part.
+    // Read stage. A cell reads its label's entry in the clock after its
+    // decision, unless the label is new. That clock is marked by
+    // cell_valid, not by the scan state: the last cell of a pass reads in
+    // the first drain clock. Readout reads a child, then its root, which
+    // rides the pipeline like a cell with the child's features as its
+    // part.
     logic        combine_root;
     logic        readout_read;
     logic        feature_read;
@@ -615,7 +618,7 @@ module tfm_engine #(
     always_comb begin
         if (combine_root) begin
             feature_read_address = parent_label;
-        end else if (scanning) begin
+        end else if (cell_valid) begin
             feature_read_address = label;
         end else begin
             feature_read_address = entry;
