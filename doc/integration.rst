@@ -308,8 +308,7 @@ revision can stand in for the base without a change of software.
 ``build/predict/flow``. It first makes the patched sources and the base
 floorplan and final databases, then runs the same stages with the design
 file ``eco/design_predict.json``, the floorplan stage
-``eco/predict_floorplan.tcl``, a clock-tree stage patched by
-``eco/50-clock.patch`` and ``TFM_REVISION=predict``. The views of the
+``eco/predict_floorplan.tcl`` and ``TFM_REVISION=predict``. The views of the
 revision must be built through ``make predict``, because ``make views``
 with the build folder alone would build the base design in that folder.
 

@@ -873,13 +873,16 @@ arrivals and takes the first delay stage out of a chain above the latest
 pin while that pin is past 340 ps, as long as the skew that the removal
 leaves, figured from the stage's own delay, stays within 70 ps.
 
-The prediction revision builds its tree with two further rules. A clock
-gate with at least 200 registers in each band becomes two cells of the
-same enable and test enable, one for each band, because the classifier's
-gate reaches 1,668 registers over the height of the core in that
-revision (run ``rebuild-signoff``). Each delay chain starts beside the trunk buffer that drives it,
-with a stronger first stage, so that no trunk net carries a branch out to
-a distant tap. The base keeps the rules of the frozen flow.
+A clock gate with at least 200 registers in each band becomes two cells
+of the same enable and test enable, one for each band, and each half
+grows its tree from the band boundary. The classifier's gate reaches
+registers over the height of the core (1,197 at base and 1,668 in the
+prediction revision in run ``last-cell-signoff``, 547 and 675 of them in
+the south band). Each new delay chain starts beside the trunk buffer that
+drives it, with a ``BUFx12f`` first stage, so that no trunk net carries a
+branch out to a distant tap. Matching runs up to eight rounds, and a tap
+that has lost a stage gets none again, since a stage at the end of a long
+wire can add twice the step and the tap would swing between two counts.
 
 The grid has M1 rails on every row, M5 and M6 straps over the whole core
 including the macros, a finer M5 grid over the row buffers and feature

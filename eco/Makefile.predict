@@ -18,8 +18,7 @@ PREDICT_STAGE       ?= views
 # and a run without them would rebuild the base design in that folder.
 PREDICT_ENV  := TFM_REVISION=predict TFM_BASE_FLOORPLAN=$(PREDICT_BASE)/floorplan.odb
 PREDICT_FLOW := FLOW_BUILD=$(PREDICT_BUILD) FLOW_DESIGN=eco/design_predict.json \
-                FLOW_FLOORPLAN=eco/predict_floorplan.tcl FLOW_FLOOR_EXTRA=$(PREDICT_BASE)/floorplan.odb \
-                FLOW_CTS_SCRIPT=$(PREDICT_SRC)/flow/cts.tcl FLOW_CTS_EXTRA=eco/50-clock.patch
+                FLOW_FLOORPLAN=eco/predict_floorplan.tcl FLOW_FLOOR_EXTRA=$(PREDICT_BASE)/floorplan.odb
 
 .PHONY: predict predict-signoff predict-four-state predict-floorplan-selftest compare-pins compare-pins-selftest \
         predict-hold-buffers \

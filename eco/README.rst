@@ -34,7 +34,6 @@ Patch          Changes
 20-model.patch Reference model
 30-cases.patch Test cases
 40-tb.patch    Testbench
-50-clock.patch Clock-tree stage (``flow/cts.tcl``, ``flow/clock_balance.tcl``)
 ============== ==========================================
 
 A patch is written with ``diff -ruN`` between a pristine copy and the
@@ -42,38 +41,20 @@ changed one, with paths such as ``a/rtl/tfm_classify.sv`` and
 ``b/rtl/tfm_classify.sv``. The design file ``eco/design_predict.json``
 names the patched sources in ``build/predict/src``.
 
+The folder ``eco/retired`` holds a patch that make no longer applies.
+``50-clock.patch`` gave the revision's clock-tree stage the split clock
+gates and the delay-chain rules that the base flow now has
+(Specification, section 14). It applies at commit ``22376c4``, the last
+at which ``make predict`` applied it.
+
 3. Implementation
 =================
 
 ``make predict`` first makes the patched copy and the base floorplan and
 final databases, then runs the base flow again in ``build/predict/flow``
-with the design file of the revision and its own floorplan stage. The
-clock-tree stage runs the patched copy of ``flow/cts.tcl``, whose patch
-joins the stage's inputs. Every other stage after the floorplan is the
-frozen script of the base, and each writes its checkpoint as at base.
-
-The clock-tree patch makes three changes, each from the revision's tree
-in run ``clock-eco-signoff``, which read 384.5 ps of insertion at the
-placement estimate against 350 ps:
-
-- a clock gate with at least 200 registers in each band gets a copy of
-  the same cell, enable and test enable for its south-band registers.
-  The classifier's gate drove 1,675 registers over the height of the
-  core, 613 of them in the south band, and each readout-map gate had
-  212 there. Both halves grow their trees from the band boundary;
-- a new delay chain starts beside the trunk buffer that drives it, with
-  a ``BUFx12f`` first stage, and its stages are spread towards the tap.
-  Two chains beside their gates at x = 87 um had hung on the first east
-  trunk net, and its wire to the next trunk stage read 46.9 ps against
-  20.4 ps at base, which made every later tap that much late;
-- delay matching runs up to eight rounds, and a tap that loses a stage
-  gets none again. With four rounds, a stage added in the last round was
-  never measured.
-
-A clone that the tree builder makes of a gate goes to the nearest leaf
-of any gate with the same enable and test enable, since a split pair
-shares them. The base keeps the frozen script, whose tree meets the
-insertion target.
+with the design file of the revision and its own floorplan stage. Every
+stage after the floorplan is the script of the base, and each writes its
+checkpoint as at base.
 
 The floorplan stage ``eco/predict_floorplan.tcl`` opens the patched
 netlist and reads the base floorplan database as DEF, which sets the die,

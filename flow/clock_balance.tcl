@@ -124,7 +124,9 @@ proc reference_figures {arrivals} {
 }
 
 set removed_delays 0
-for {set round 0} {$round < 4} {incr round} {
+set shortened [dict create]
+# Eight rounds, so that a stage added in a late round is measured again
+for {set round 0} {$round < 8} {incr round} {
     set arrivals [tap_arrivals]
     report_taps "round $round" $arrivals
     lassign [reference_figures $arrivals] target ceiling
@@ -140,6 +142,7 @@ for {set round 0} {$round < 4} {incr round} {
         if {[llength $chain] && ([lindex $figures 0] > $target + $delay_step_ps / 2 || $late)} {
             remove_stage [$block findInst [lindex $chain 0]]
             dict set delay_chains $tap [lrange $chain 1 end]
+            dict set shortened $tap 1
             incr removed_delays
             set changed 1
             continue
@@ -151,15 +154,38 @@ for {set round 0} {$round < 4} {incr round} {
             set room [expr {int(($ceiling - [lindex $figures 2]) / $delay_step_ps)}]
             set count [expr {min($count, $room)}]
         }
-        if {$count < 1} continue
+        # A tap that lost a stage gets none again, since a stage at the
+        # end of a long wire can add twice the step and the tap would
+        # swing between the two counts.
+        if {$count < 1 || [dict exists $shortened $tap]} continue
         set tap_inst [dict get $tap_buffers $tap]
         set input [$tap_inst findITerm [expr {[string match ICG* [[$tap_inst getMaster] getName]] ? "CLK" : "A"}]]
         lassign [$tap_inst getLocation] x y
         set x [expr {$x / double($dbu) - $core_margin}]
         set y [expr {$y / double($dbu) - $core_margin}]
         set previous [$input getNet]
+        # A new chain starts beside the trunk buffer that drives it, with
+        # a stronger first stage, and its stages are spread towards the
+        # tap. In run clock-eco-signoff two chains beside their gates at
+        # x = 87 um hung on the first east trunk net, and its wire to the
+        # next trunk stage read 46.9 ps against 20.4 ps at base.
+        set start_x $x
+        set start_y $y
+        set new_chain [expr {![dict exists $delay_chains $tap] || ![llength [dict get $delay_chains $tap]]}]
+        if {$new_chain} {
+            foreach iterm [$previous getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] start_x start_y
+                    set start_x [expr {$start_x / double($dbu) - $core_margin}]
+                    set start_y [expr {$start_y / double($dbu) - $core_margin}]
+                }
+            }
+        }
         for {set i 0} {$i < $count} {incr i} {
-            set previous [clock_stage clock_delay_${tap}_$delay_count $delay_master $x $y $previous]
+            set stage_x [expr {$start_x + ($x - $start_x) * $i / double($count)}]
+            set stage_y [expr {$start_y + ($y - $start_y) * $i / double($count)}]
+            set master [expr {$i == 0 && $new_chain ? "$trim_last_master" : $delay_master}]
+            set previous [clock_stage clock_delay_${tap}_$delay_count $master $stage_x $stage_y $previous]
             dict lappend delay_chains $tap clock_delay_${tap}_$delay_count
             incr delay_count
         }
