@@ -228,7 +228,7 @@ predict-cases: predict-src
 
 include eco/Makefile.predict
 
-# The bench of the prediction revision: every base run and its own runs.
+# The bench of the prediction revision runs every base run and predict_phases.
 .PHONY: predict-bench
 
 predict-bench: predict-src

@@ -93,7 +93,7 @@ R3    An asynchronous reset assertion reached      serious  Assertion and releas
 R4    A core reset during a register read could    serious  Crossing address, write-data and read-data   Run ``resets`` (``SWEEP`` of the core reset
       return 0 with a normal acknowledge                    registers are not reset, and the core reset  over every cycle of a read)
                                                             outlasts the shell's capture
-R5    Prediction would count one impulse several   serious  Rule set for the prediction revision:        Run ``predict_tracking`` of the prediction
+R5    Prediction would count one impulse several   serious  Rule set for the prediction revision:        Run ``predict_phases`` of the prediction
       times and compare wrong spacings                      absolute symbol numbers, an impulse recorded revision
                                                             only when its first row is new, impulse
                                                             regions of one symbol combined
@@ -144,8 +144,8 @@ plan, section 6).
      - medium
      - A clear wins over the write-back (specification, section 12.5,
        and interface datasheet, section 4.3)
-     - Run ``predict_control`` (reactivation during a pass); the exact
-       clock is not exercised
+     - Run ``predict_phases``, renewed phase (reactivation during a
+       pass); the exact clock is not exercised
    * - P4
      - A stripe that splits an impulse into parts starting on different
        rows gave two events one symbol apart and ended the run
@@ -165,7 +165,8 @@ plan, section 6).
        never predicted
      - medium
      - The 63-symbol limit and its reason stated (section 12.1)
-     - Run ``predict_tracking`` (spacing 63 predicted, 64 never armed)
+     - Run ``predict_phases``, window phase (spacing 63 predicted, 64
+       never armed)
    * - P7
      - After an overrun a prediction can be read before any mask
        carries it
@@ -177,25 +178,28 @@ plan, section 6).
        carried
      - low
      - Stated in section 12.3
-     - Run ``predict_control`` (counters)
+     - Run ``predict_phases``, registers phase (counters)
    * - P9
      - Whether a pass that takes no part spends the tracking clocks was
        open
      - low
      - Left free, as no readout latency is specified (section 12.5)
-     - Run ``predict_control`` (prediction disabled gives the base masks)
+     - Run ``predict_phases``, disabled phase (prediction disabled gives
+       the base masks)
    * - P10
      - ``TRACK_STATE`` was described as the state of the last pass,
        which is wrong after a clear
      - low
      - Described as the current state (interface, section 4.2)
-     - Run ``predict_control`` (state reads after clears)
+     - Run ``predict_phases``, registers and renewed phases (state reads
+       after clears)
 
 The cases that held include the 100, 120, 140 and 160 example of section
-12.6 (covered by run ``predict_tracking``), one event per symbol of an
-impulse split by persistent stripes, the 4,096 wrap of symbol numbers
-(unit tests of the model only), and prediction disabled giving exactly
-the base masks (run ``predict_control``).
+12.6 (covered by the period phase of run ``predict_phases``), one event
+per symbol of an impulse split by persistent stripes, the 4,096 wrap of
+symbol numbers (unit tests of the model only), and prediction disabled
+giving exactly the base masks (the disabled phase of run
+``predict_phases``).
 
 4. Findings of the Floorplan Review
 ===================================

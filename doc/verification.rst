@@ -339,67 +339,83 @@ unchanged, and their masks are the base masks because ``predict_enable``
 stays 0.
 
 The cases of the revision are generated into ``tests/cases/predict``, and
-the testbench takes a run named ``predict_*`` from that folder. The
-sign-off bench takes at most twelve runs, so the phases below share two
-runs, each phase on channels of its own. The base run ``last_cell`` is
-left out of the revision's list for the same reason. It checks the
-labeling engine, which the revision does not change. The channels are
+the testbench takes a run named ``predict_*`` from that folder. The bench
+list of the revision holds the eleven base runs and one run of its own,
+``predict_phases``, which makes the twelve runs that the sign-off bench
+allows. ``predict_phases`` holds every phase of the table below, in the
+order of the table, each phase on channels of its own. The channels are
 those for two engines. Every phase ends with a drain and reads the four
 tracking registers of its channels.
 
-==================== ============ ======== =============================================
-Run                  Phase        Channels Content
-==================== ============ ======== =============================================
-``predict_tracking`` Period       0, 4     The example of the specification, section
-                                           12.6: impulses one symbol high over
-                                           minislots 40 to 119 at symbols 100 to 200
-                                           every 20, split by the persistent minislot
-                                           80, passes every 4 symbols. Channel 4 loses
-                                           the impulse at 180, and its run ends at pass
-                                           184 with a miss.
-\                    Broken run   1, 5     A stray impulse at 55 in a period of 10, an
-                                           impulse missing after a run of two, and an
-                                           early impulse at 58 in a period of 12 that
-                                           starts a new spacing
-\                    Window       2, 6     Impulses 63 symbols apart are predicted.
-                                           Impulses 64 apart never arm, and the state
-                                           clears 64 symbols after the last one.
-\                    Stripes      3, 7     An impulse split by a persistent stripe of 3
-                                           minislots, with a burst region and an
-                                           ingress region under its span, and two
-                                           impulses of one symbol whose span covers the
-                                           gap, on another period that ends in a miss
-\                    Two channels 0, 1, 4  Two channels of one engine with impulses on
-                                           the same symbols, one of which loses one,
-                                           and a period of 9 on the other engine. The
-                                           run ends with the state of every channel.
-``predict_control``  Disabled     0, 4     Periodic impulses with ``predict_enable`` at
-                                           0 give the base masks, and the tracking
-                                           registers stay 0, also after impulses on
-                                           12 consecutive symbols that would arm and
-                                           decide predictions within single passes
-\                    Registers    1, 5     Reset values, the write mask of
-                                           ``PREDICT_CONTROL``, read-only state, the
-                                           rest of the range, counts of hits and
-                                           misses, counter clears, a shell reset, a
-                                           disabled channel that keeps its state until
-                                           it becomes active, ``predict_enable`` at 0,
-                                           which clears the state and not the
-                                           counters, impulses on 10 consecutive
-                                           symbols that arm and decide predictions
-                                           within single passes, and a core reset
-\                    Renewed      2, 6     Both channels become active again while the
-                                           pass that would paint a predicted span runs.
-                                           Its mask is the base mask and arrives in the
-                                           new segment, and the state stays 0. The run
-                                           ends with the state of every channel.
-==================== ============ ======== =============================================
+The phases form two groups. The tracking phases leave hit and miss counts
+behind, and the control phases begin with reads of reset values, so a
+core reset of 64 cycles is placed between the groups. Each group draws its
+scene noise from a random stream seeded with the group's name in the
+generator, so the scenes of one group do not depend on the other. The
+commands, expected masks and register reads of each group are therefore
+the same as when the group runs alone from the start of a run.
+
+The least numbers of masks in the ``EXPECT`` commands are the exception,
+because the testbench counts the masks of a channel from the start of the
+run. For a phase paced as in section 6.2, the generator takes the masks
+guaranteed before the channel's current enable segment and adds one mask
+for every ``2R`` symbols of that segment.
+
+========= ============ ======== =============================================
+Group     Phase        Channels Content
+========= ============ ======== =============================================
+Tracking  Period       0, 4     The example of the specification, section
+                                12.6: impulses one symbol high over
+                                minislots 40 to 119 at symbols 100 to 200
+                                every 20, split by the persistent minislot
+                                80, passes every 4 symbols. Channel 4 loses
+                                the impulse at 180, and its run ends at pass
+                                184 with a miss.
+\         Broken run   1, 5     A stray impulse at 55 in a period of 10, an
+                                impulse missing after a run of two, and an
+                                early impulse at 58 in a period of 12 that
+                                starts a new spacing
+\         Window       2, 6     Impulses 63 symbols apart are predicted.
+                                Impulses 64 apart never arm, and the state
+                                clears 64 symbols after the last one.
+\         Stripes      3, 7     An impulse split by a persistent stripe of 3
+                                minislots, with a burst region and an
+                                ingress region under its span, and two
+                                impulses of one symbol whose span covers the
+                                gap, on another period that ends in a miss
+\         Two channels 0, 1, 4  Two channels of one engine with impulses on
+                                the same symbols, one of which loses one,
+                                and a period of 9 on the other engine. The
+                                group ends with the state of every channel.
+Control   Disabled     0, 4     Periodic impulses with ``predict_enable`` at
+                                0 give the base masks, and the tracking
+                                registers stay 0, also after impulses on
+                                12 consecutive symbols that would arm and
+                                decide predictions within single passes
+\         Registers    1, 5     Reset values, the write mask of
+                                ``PREDICT_CONTROL``, read-only state, the
+                                rest of the range, counts of hits and
+                                misses, counter clears, a shell reset, a
+                                disabled channel that keeps its state until
+                                it becomes active, ``predict_enable`` at 0,
+                                which clears the state and not the
+                                counters, impulses on 10 consecutive
+                                symbols that arm and decide predictions
+                                within single passes, and a core reset
+\         Renewed      2, 6     Both channels become active again while the
+                                pass that would paint a predicted span runs.
+                                Its mask is the base mask and arrives in the
+                                new segment, and the state stays 0. The
+                                group ends with the state of every channel.
+========= ============ ======== =============================================
 
 6.4 Rule Changes
 ----------------
 
 The rule changes of the prediction cases are listed below with the results
-that must differ under each.
+that must differ under each. Some rule changes also change register reads
+of the other group of phases, so the generator requires the named reads to
+differ within the group of the phase that names them.
 
 ======================== ================== ============================================
 Rule change              Phase              Results that must differ
@@ -431,32 +447,54 @@ part
 
 The sign-off bench check of the revision (``signoff run
 signoff/tfm_predict.toml --only design,bench``) passed all twelve runs on
-the RTL of ``eco/10-rtl.patch``. In run ``rebuild-signoff`` its
-simulation of the twelve runs took 24.3 s. The prediction runs gave the
-figures below.
+the RTL of ``eco/10-rtl.patch``, with 23.2 s of simulation in all. The
+run of the revision gave the figures below.
 
 ==================== =========== ============= ==========
 Run                  Core cycles Masks checked Result
 ==================== =========== ============= ==========
-``predict_tracking`` 2,962,708   321           BENCH PASS
-``predict_control``  789,392     71            BENCH PASS
+``predict_phases``   3,751,996   392           BENCH PASS
 ==================== =========== ============= ==========
 
-``predict_tracking`` comes close to the default watchdog of 3,000,000 core
-cycles, so its entry sets ``+timeout_cycles=5000000``. Both runs were also
-run on the frozen RTL, which has no prediction. ``predict_tracking``
-failed there on the first mask that carries a predicted span (channel 0,
-pass 176). ``predict_control`` passed its disabled phase and failed on the
-identification register at the start of its registers phase.
+``predict_phases`` runs past the default watchdog of 3,000,000 core
+cycles, so its entry sets ``+timeout_cycles=5000000``. On the frozen RTL,
+which has no prediction, it failed on the first mask that carries a
+predicted span (channel 0, pass 176). When the control phases were run
+alone on the frozen RTL, they passed the disabled phase and failed on the
+identification register at the start of the registers phase.
+
+``predict_phases`` and ``last_cell`` were also run on the RTL of the
+revision with one line changed, or with the engine from before the
+last-cell fix, one change at a time. Each change made one of the two runs
+fail, as the table below shows.
+
+====================================== ================== ==========================================
+Change                                 Failing run        First failure
+====================================== ================== ==========================================
+``lead < 6'(REFRESH)`` in the paint    ``predict_phases`` Mask of channel 0, pass 176, beat 2
+decision of ``tfm_classify.sv``
+``hit_clear`` tied to 0 in             ``predict_phases`` ``HIT_COUNT`` of channel 5 reads 2, not 0
+``tfm_regs.sv``
+``!predict_enable`` left out of the    ``predict_phases`` ``TRACK_STATE`` of channel 1 reads
+clear of the tracking state                               0x00100024, not 0
+``tfm_engine.sv`` from before the      ``last_cell``      Mask of channel 4, pass 8, beat 3
+last-cell fix
+====================================== ================== ==========================================
+
+The twelve runs have not been simulated on the netlists of the revision
+(sign-off check ``gatesim``) since ``last_cell`` and ``predict_phases``
+joined its list.
 
 A mutant draw of the sign-off (``--only design,bench,mutants``) met its
-bars with the final runs, with 28 of 30 mutants caught over all modules
-and 19 of 20 in control logic. Two survivors are the base
-survivors of section 5. The third sets bit 0 of the constant in
-``engine_part <= '0`` of the classifier. It passes both prediction runs,
-also with the impulses on consecutive symbols of the disabled phase, which
-were added to expose it, and no bench case can: the mutant is equivalent
-at the block, as the miter below proves. An earlier form of
+bars with an earlier list, in which the phases were split over two runs
+and ``last_cell`` was absent, with 28 of 30 mutants caught over all
+modules and 19 of 20 in control logic. The draw has not been repeated with
+the present list. Two survivors are the base survivors of section 5. The
+third sets bit 0 of the constant in ``engine_part <= '0`` of the
+classifier. It passed the prediction runs of that list, also with the
+impulses on consecutive symbols of the disabled phase, which were added to
+expose it, and no bench case can catch it: the mutant is equivalent at the
+block, as the miter below proves. An earlier form of
 the runs also let through an inverted write condition of the match count
 of one channel. It was hidden because the two channels of the stripes
 phase had their events on the same symbols, and the second channel of that

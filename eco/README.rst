@@ -39,7 +39,9 @@ Patch          Changes
 A patch is written with ``diff -ruN`` between a pristine copy and the
 changed one, with paths such as ``a/rtl/tfm_classify.sv`` and
 ``b/rtl/tfm_classify.sv``. The design file ``eco/design_predict.json``
-names the patched sources in ``build/predict/src``.
+names the patched sources in ``build/predict/src``. Its bench list holds
+every base run and the run ``predict_phases`` of the revision, twelve
+runs in all, which is the most that the sign-off bench takes.
 
 The folder ``eco/retired`` holds a patch that make no longer applies.
 ``50-clock.patch`` gave the revision's clock-tree stage the split clock

@@ -63,8 +63,8 @@
       "+test=commit_race +cases=build/predict/src/tests/cases",
       "+test=readout +cases=build/predict/src/tests/cases",
       "+test=stripes +cases=build/predict/src/tests/cases",
-      "+test=predict_tracking +timeout_cycles=5000000 +cases=build/predict/src/tests/cases",
-      "+test=predict_control +cases=build/predict/src/tests/cases"
+      "+test=last_cell +cases=build/predict/src/tests/cases",
+      "+test=predict_phases +timeout_cycles=5000000 +cases=build/predict/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
