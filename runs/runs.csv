@@ -53,3 +53,6 @@ outline-signoff-predict,prediction revision (eco patches),the same build,9.3,0.0
 release-signoff,two engines (readout maps on their own gate),"make of every stage from an empty build folder (commit 63e7e22), signoff run --release",27.9,0.0,6.4,0,0,6894,49.7,"SIGNOFF PASS with 29 checks at the release bars (record check: 20 of 20 figures as recorded) and every project check; every figure equal to run outline-signoff's"
 release-signoff-predict,prediction revision (eco patches),the same build,9.3,0.0,5.9,0,0,7576,54.6,"SIGNOFF PASS with 30 checks at the release bars (record check: 20 of 20) and every project check; every figure equal to run outline-signoff's; 0 pin differences"
 eco-reroute-3,two engines (readout maps on their own gate),ECO round 1 on a copy of the routed base database (scratch script),,,,,,,,"changed nets only, all guides kept: DRT-1231 at a scan-enable pin at 70% of the first pass; that net's wires removed and the router restarted: past the pin, 331 violations after its first pass; stopped for lack of time, convergence unknown"
+last-cell-tree,two engines (engine's last-cell feature read mended),clock tree stage of the base with its own tree script (commit 22376c4),,,,,,,,"351.3 ps of insertion at the placement estimate (limit 350), skew 49.5 ps; the latest pins behind the classifier's gate (1,197 registers over the core's height); stopped at routing, and the tree rules of the prediction revision moved into the base's script"
+last-cell-signoff,two engines (engine's last-cell feature read mended),"make of every stage from an empty build folder, tree rules shared by both revisions, sign-off at 6a9ba0c",30.3,0.0,6.4,0,0,6861,49.5,"SIGNOFF PASS with 28 checks and every project check; bench 11 runs with last_cell; tree 318.4 ps and 32.5 ps, final 306.3 ps and 45.5 ps; 2,556 hold buffers; 0 pin differences with release 2.0's floorplan"
+last-cell-signoff-predict,prediction revision (eco patches),the same build,9.9,0.0,6.2,0,0,7559,54.5,"SIGNOFF PASS with 29 checks (frozen included) and every project check; bench 12 runs with last_cell and predict_phases; tree 325.7 ps, final 313.8 ps and 61.2 ps; classifier region 58.5%; ECO round 1 enough; 0 pin differences"
