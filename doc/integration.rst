@@ -18,7 +18,7 @@ periodic-impulse prediction to the classifier (Specification, section
 database, so the die, core, rows, pins, macro places and power grid are
 those of the base, and only the standard cells, their wiring and the
 register map differ. The built revision has 728 more flip-flops and
-682 um2 more cells than the base (run ``outline-signoff``).
+698 um2 more cells than the base (run ``last-cell-signoff``).
 
 Release 2.0 has a smaller die than release 1.2 (231.336 x 146.340 um),
 derived again at 50% utilization from the closed base (Specification,
@@ -61,9 +61,9 @@ databases and writes ``runs/pin_comparison.rst``.
 
 The port timing is not the same in both revisions, because the logic
 behind the pins differs. At the slow corner the clock-to-output of
-``bin_ready`` is 511.6 ps in the base and 544.4 ps in the prediction
-revision, and that of ``mask_valid`` 623.2 ps and 653.5 ps (Liberty views
-of run ``outline-signoff``, smallest load and input slew). Chip timing must therefore
+``bin_ready`` is 495.9 ps in the base and 425.5 ps in the prediction
+revision, and that of ``mask_valid`` 618.4 ps and 616.2 ps (Liberty views
+of run ``last-cell-signoff``, smallest load and input slew). Chip timing must therefore
 be closed with the views of the revision that is placed.
 
 2. Pins
@@ -72,7 +72,7 @@ be closed with the views of the revision that is placed.
 The pin sides follow the data flow from west to east. The pins are listed
 below by side and group. The extent runs along the edge from the first to
 the last pin of the group, in die coordinates from the lower-left corner
-of the die, as the LEF abstract of run ``outline-signoff`` gives it.
+of the die, as the LEF abstract of run ``last-cell-signoff`` gives it.
 
 ====== ========= ========================================== ===== ===== ====================
 Side   Group     Pins                                       Count Layer Extent (um)
@@ -173,8 +173,8 @@ and register-file cells 0.90 and 1.10 because of their typical-only views.
 
 The clock tree of the block has a target of at most 350 ps of insertion
 and 80 ps of skew at the slow corner (Specification, section 14). On
-the final databases of run ``outline-signoff`` the base reads 332.2 ps
-and 55.2 ps, and the prediction revision 332.2 ps and 55.3 ps.
+the final databases of run ``last-cell-signoff`` the base reads 306.3 ps
+and 45.5 ps, and the prediction revision 313.8 ps and 61.2 ps.
 
 4. Resets
 =========
@@ -260,18 +260,18 @@ each 256x128, 1.0 mW for each 256x64 and 0.4 mW for each smaller macro.
 The limit is 3% on each rail. It is the block's share, and the chip's own
 drop adds to it. The figure holds only for a chip whose bumps stand at
 this pitch over the block, and other bump positions need the drop to be
-computed again. The drop of each revision in run ``outline-signoff`` is
+computed again. The drop of each revision in run ``last-cell-signoff`` is
 given below. It rests on the stated macro powers, so it is an estimate.
 
 ========== ======== ======== ================================================
 Revision   VDD      VSS      Worst point
 ========== ======== ======== ================================================
-Base       1.99%    2.27%    VSS, 15.9 mV at engine 0's row buffer SRAM
-Predict    2.00%    2.27%    VSS, 15.9 mV at engine 0's row buffer SRAM
+Base       2.00%    2.26%    VSS, 15.8 mV at engine 0's row buffer SRAM
+Predict    1.99%    2.27%    VSS, 15.9 mV at engine 0's row buffer SRAM
 ========== ======== ======== ================================================
 
-The workload run gives 97.0 mW at the typical corner for the base and
-97.7 mW for the prediction revision (run ``outline-signoff``). Of the
+The workload run gives 97.3 mW at the typical corner for the base and
+97.6 mW for the prediction revision (run ``last-cell-signoff``). Of the
 base's figure 87.1 mW is the macros' power from their Liberty views, so
 both figures are estimates.
 

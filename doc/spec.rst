@@ -751,9 +751,9 @@ tracking state, 257 in the register block and the rest for the pass) and
 about 4,500 more cells, or 540 um2, of which about 370 um2 was in the
 classifier and 170 um2 in the register block. The hit and miss counters
 share one adder each, because only one pass writes back at a time. The
-built revision has 728 more flip-flops and 682 um2 more cells, and its
-classifier region (section 13) stands at 57.9%, about 175 um2 below its
-density limit of 65% (run ``outline-signoff``).
+built revision has 728 more flip-flops and 698 um2 more cells, and its
+classifier region (section 13) stands at 58.5%, about 160 um2 below its
+density limit of 65% (run ``last-cell-signoff``).
 
 13. Floorplan
 =============

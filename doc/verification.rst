@@ -481,15 +481,10 @@ clear of the tracking state                               0x00100024, not 0
 last-cell fix
 ====================================== ================== ==========================================
 
-The twelve runs have not been simulated on the netlists of the revision
-(sign-off check ``gatesim``) since ``last_cell`` and ``predict_phases``
-joined its list.
-
-A mutant draw of the sign-off (``--only design,bench,mutants``) met its
-bars with an earlier list, in which the phases were split over two runs
-and ``last_cell`` was absent, with 28 of 30 mutants caught over all
-modules and 19 of 20 in control logic. The draw has not been repeated with
-the present list. Two survivors are the base survivors of section 5. The
+In run ``last-cell-signoff`` the twelve runs passed on the synthesized
+and final netlists of the revision (sign-off check ``gatesim``, 24 of 24
+items), and the sign-off mutant draw met its bars with 28 of 30 mutants
+caught over all modules and 19 of 20 in control logic. Two survivors are the base survivors of section 5. The
 third sets bit 0 of the constant in ``engine_part <= '0`` of the
 classifier. It passed the prediction runs of that list, also with the
 impulses on consecutive symbols of the disabled phase, which were added to
